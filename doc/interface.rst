@@ -145,7 +145,9 @@ address  name                type  reset       contents
                                                [2] commit busy on the ring side
 =======  ==================  ====  ==========  ===========================================================
 
-The reset pattern is ``p_m = m`` and empty slots 6 and 7. Status registers
+The reset pattern is ``p_m = m`` and empty slots 6 and 7. Unused bits read 0.
+The counters wrap modulo 2^16, and a core reset clears them and
+``pattern_refused``. Status registers
 0x30 to 0x34 show the core's last status transfer, a few microseconds old at
 most; 0x34 bit 2 is live.
 

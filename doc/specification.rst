@@ -150,7 +150,9 @@ for tile ``t`` is handled in order, the first rule that applies:
    framing error): the candidate is dropped and counted in ``DROPPED``.
 
 A waiting candidate holds every later one, since candidates are taken in
-order. The source must send a tile's candidates after its first beat, or at
+order. While the applied ``enable`` is 0 no candidate is taken at all, release
+words included; the cube stream is written as usual. If both full halves hold
+the same tile number, the one filled first is used. The source must send a tile's candidates after its first beat, or at
 least not hold the cube stream back on them, because a candidate that waits for
 a tile that never comes stops the candidate link.
 
@@ -168,7 +170,9 @@ beat's ``cube_tuser``. Beats 0 to 2,047 are written, and beat 2,047 with
   error counted, and beats are discarded up to and including the next
   ``cube_tlast``.
 * After a core reset, beats are discarded up to and including the next
-  ``cube_tlast``, with no error counted.
+  ``cube_tlast``, with no error counted. This holds at power-up too, so a
+  source that starts together with the block loses its first tile unless it
+  first sends one beat with ``cube_tlast``.
 
 Pipeline
 --------
