@@ -1,0 +1,177 @@
+TOP := ddm_demux
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= /usr/bin/python3
+THREADS ?= 4
+SIGNOFF_JOBS ?= 4
+CORE_PERIOD_NS := 0.6667
+
+export FLOW_HOME
+
+.DEFAULT_GOAL := all
+
+include $(sort $(wildcard tools/*.mk))
+include flow/flow.mk
+
+# FLOW RESULTS
+# The flow include may set any of these first.
+FLOW_DIR ?= $(BUILD)/flow
+SYNTH_DIR ?= $(FLOW_DIR)/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+FLOW_RESULTS ?= $(FLOW_DIR)/results
+FLOW_STAGES ?= synth floorplan place cts route
+FLOW_FINAL ?= gds
+DEF_floorplan ?= $(FLOW_RESULTS)/floorplan.def
+DEF_place ?= $(FLOW_RESULTS)/place.def
+DEF_cts ?= $(FLOW_RESULTS)/cts.def
+DEF_route ?= $(FLOW_RESULTS)/route.def
+FINAL_DEF ?= $(FLOW_RESULTS)/final.def
+ROUTE_DRC_REPORT ?= $(FLOW_RESULTS)/route_drc.rpt
+
+# DESIGN FILES
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES := $(call design,d["files"])
+BENCH_TOP := $(call design,[d["bench"]["top"]])
+BENCH_FILES := $(call design,d["bench"]["files"])
+MACRO_MODELS := sim/fakeram7_256x256.sv
+SIM_SOURCES = $(MACRO_MODELS) $(RTL_FILES)
+
+.PHONY: all model-test bench xprop lint early check-floorplan flow-gate equiv slvt-share own-checks signoff ci clean
+
+all: model-test bench xprop $(FLOW_FINAL) equiv
+
+# MODEL
+# Exit 5 means that no test was collected, which fails like any other.
+model-test:
+	@$(PYTHON) -m pytest -q model; status=$$?; \
+	[ $$status -ne 5 ] || echo "model-test: no tests were collected in model/"; \
+	exit $$status
+
+# BENCH
+# Each run of design.json's bench, in the four-state simulator. A run passes when
+# it exits cleanly, prints no BENCH FAIL and its last BENCH line is BENCH PASS.
+bench:
+	@mkdir -p $(BUILD)/bench
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/bench/runs.txt
+	@failed=0; \
+	while read -r args; do \
+		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+		log=$(BUILD)/bench/$$name.log; \
+		if $(SIM) --top $(BENCH_TOP) $(SIM_SOURCES) $(BENCH_FILES) $$args +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 \
+			&& ! grep -q 'BENCH FAIL' $$log \
+			&& [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "pass $$name"; \
+		else \
+			echo "FAIL $$name, see $$log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(BUILD)/bench/runs.txt; \
+	test $$failed -eq 0
+
+# FOUR-STATE CHECK
+xprop:
+	@mkdir -p $(BUILD)/xprop
+	@$(SIM) --top xprop_tb $(SIM_SOURCES) tests/xprop/xprop_tb.sv > $(BUILD)/xprop/xprop.log 2>&1; \
+	status=$$?; \
+	grep -Ei '^(checked|xprop)|error' $(BUILD)/xprop/xprop.log | head -n 25; \
+	test $$status -eq 0 && [ "$$(tail -n 1 $(BUILD)/xprop/xprop.log)" = "XPROP PASS" ]
+
+# LINT
+lint:
+	@mkdir -p $(BUILD)/lint
+	@echo "$$LINT_WAIVERS" > $(BUILD)/lint/waivers.vlt
+	$(LINT) $(BUILD)/lint/waivers.vlt -v $(SIM_CELLS) $(SIM_SOURCES) --top-module $(TOP)
+
+# SIGN-OFF, EARLY
+EARLY_INPUT ?= $(DEF_place)
+
+early:
+	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) -j $(THREADS)
+
+# FLOORPLAN AND SCAN TARGETS
+CHECK_FLOORPLAN_DEF ?= $(DEF_place)
+CHECK_FLOORPLAN_RUN ?= openroad -no_init -exit flow/scripts/check_floorplan.tcl
+
+check-floorplan:
+	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) $(CHECK_FLOORPLAN_RUN)
+
+# FLOW GATE
+# The last database of the flow: macros, placement, supplies and routing once, then
+# setup at the slow corner and hold at the fast one in each mode.
+GATE_STAGE ?= place
+GATE_DEF ?= $(DEF_$(GATE_STAGE))
+
+flow-gate:
+	@mkdir -p $(BUILD)/gate
+	@status=0; \
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			layout=$$([ $$mode$$corner = funcSS ] && echo 1 || echo 0); \
+			log=$(BUILD)/gate/$$mode-$$corner.log; \
+			GATE_DEF=$(GATE_DEF) GATE_STAGE=$(GATE_STAGE) GATE_MODE=$$mode GATE_CORNER=$$corner GATE_LAYOUT=$$layout \
+			GATE_SDC=flow/constraints/$$mode.sdc GATE_DRC=$(ROUTE_DRC_REPORT) GATE_PENDING=signoff/pending \
+			GATE_OUT=$(BUILD)/gate \
+			openroad -no_init -no_splash -threads $(THREADS) -exit scripts/flow_gate.tcl > $$log 2>&1 || status=1; \
+			grep '^gate' $$log || { tail -n 20 $$log; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL. A stage's netlist is written from
+# its DEF, without the physical cells.
+EQUIV_STAGE ?= final
+EQUIV_NETLIST = $(if $(filter synth,$(EQUIV_STAGE)),$(SYNTH_NETLIST),$(BUILD)/equiv-netlist/$(EQUIV_STAGE).v)
+
+$(BUILD)/equiv-netlist/%.v: FORCE
+	@mkdir -p $(dir $@)
+	NETLIST_DEF=$(DEF_$*) NETLIST_OUT=$@ openroad -no_init -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 \
+		|| { tail -n 20 $@.log; exit 1; }
+
+equiv: $(EQUIV_NETLIST)
+	$(equiv-recipe)
+
+# OWN CHECKS
+# The checks that the sign-off command does not make.
+OWN_CHECKS ?= xprop check-floorplan slvt-share scan-shift
+FINAL_NETLIST = $(BUILD)/equiv-netlist/final.v
+DEF_final = $(FINAL_DEF)
+
+slvt-share: $(FINAL_NETLIST)
+	$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECK_FLOORPLAN_DEF=$(FINAL_DEF) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+# SIGN-OFF
+# From a clean build to GDS, then the whole sign-off run and the own checks. Only
+# SIGNOFF PASS with every own check passing is a sign-off.
+signoff:
+	$(MAKE) clean
+	$(MAKE) $(FLOW_FINAL)
+	@mkdir -p $(BUILD)
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff.log; \
+	verdict=$$(tail -n 1 $(BUILD)/signoff.log); \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "$$verdict"; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	exit $$status
+
+# CI
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(FLOW_DIR) $(BUILD)/bench $(BUILD)/xprop $(BUILD)/lint $(BUILD)/gate $(BUILD)/equiv $(BUILD)/equiv-netlist \
+		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff.log
+
+print-%:
+	@echo '$($*)'
+
+FORCE:
