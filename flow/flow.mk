@@ -1,0 +1,78 @@
+# LAYOUT FLOW
+# Each stage saves its database, a DEF and a netlist under FLOW_RESULTS, and make restarts from the first
+# stage whose inputs changed. SYNTH_RUN and PNR_RUN come from the includes in tools/.
+FLOW_DIR ?= build/flow
+FLOW_STAGES = synth floorplan place
+PYTHON ?= python3
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OPENROAD ?= openroad
+
+SYNTH_DIR = $(FLOW_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/ddm_demux.v
+FLOW_RESULTS = $(FLOW_DIR)/results
+FLOW_REPORTS = $(FLOW_DIR)/reports
+FLOW_LOGS = $(FLOW_DIR)/logs
+
+FLOW_SETTINGS = flow/settings.tcl
+FUNC_SDC = flow/constraints/func.sdc
+SHIFT_SDC = flow/constraints/shift.sdc
+FLOW_COMMON = flow/scripts/load.tcl flow/scripts/vt_budget.tcl $(FLOW_SETTINGS) $(FUNC_SDC)
+FLOW_ENV = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC)
+
+# STAGE OUTPUTS
+NETLIST_synth = $(SYNTH_NETLIST)
+NETLIST_floorplan = $(SYNTH_NETLIST)
+NETLIST_place = $(FLOW_RESULTS)/4_3_placed.v
+DEF_floorplan = $(FLOW_RESULTS)/2_floorplan.def
+DEF_place = $(FLOW_RESULTS)/4_3_placed.def
+
+# Runs one stage script and shows the end of its log if it fails.
+define pnr-stage
+$(FLOW_ENV) $(PNR_RUN) flow/scripts/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: synth floorplan place place-report
+
+$(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(SYNTH_DIR):
+	mkdir -p $@
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SETTINGS) $(FUNC_SDC) | $(SYNTH_DIR) $(FLOW_LOGS)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/1_synth.log; exit 1; }
+	-$(PYTHON) scripts/vt_share.py $@ > $(SYNTH_DIR)/vt_share.txt
+
+# FLOORPLAN
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) flow/scripts/floorplan.tcl $(FLOW_COMMON) | $(FLOW_RESULTS) $(FLOW_LOGS)
+	$(call pnr-stage,floorplan,2_floorplan)
+
+# PLACEMENT
+place: $(FLOW_RESULTS)/4_3_placed.odb
+
+$(FLOW_RESULTS)/3_scan.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scripts/scan_swap.tcl $(FLOW_COMMON)
+	$(call pnr-stage,scan_swap,3_scan)
+
+$(FLOW_RESULTS)/4_1_global.odb: $(FLOW_RESULTS)/3_scan.odb flow/scripts/place_global.tcl $(FLOW_COMMON)
+	$(call pnr-stage,place_global,4_1_global)
+
+$(FLOW_RESULTS)/4_2_stitched.odb: $(FLOW_RESULTS)/4_1_global.odb flow/scripts/scan_stitch.tcl $(FLOW_COMMON)
+	$(call pnr-stage,scan_stitch,4_2_stitched)
+
+$(FLOW_RESULTS)/4_3_placed.odb: $(FLOW_RESULTS)/4_2_stitched.odb flow/scripts/place_detail.tcl $(FLOW_COMMON)
+	$(call pnr-stage,place_detail,4_3_placed)
+
+# PLACED REPORTS
+# Worst paths and the global route's congestion at the slow corner, and a picture of the placement.
+place-report: $(FLOW_RESULTS)/4_3_placed.odb | $(FLOW_REPORTS) $(FLOW_LOGS)
+	$(call pnr-stage,place_report,4_report)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DEF_place) PICTURE_PNG=$(abspath $(FLOW_REPORTS))/4_placed.png \
+		$(OPENROAD) -no_splash -exit flow/scripts/picture.tcl > $(FLOW_LOGS)/4_picture.log 2>&1
+	$(PYTHON) scripts/vt_share.py $(NETLIST_place) | tee $(FLOW_REPORTS)/4_placed/vt_share.txt
+
+# OWN CHECKS
+# The floorplan check reads the DEF named by FLOORPLAN_DEF, and the synthesized netlist for the starting
+# utilization. It exits 1 on any failed item and on any error of its own.
+CHECK_FLOORPLAN_RUN ?= CHECK_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl

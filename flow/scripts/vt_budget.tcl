@@ -1,0 +1,35 @@
+# SLVT BUDGET
+# Repair may pick SLVT cells anywhere. Where they pass the share that the flow allows, those with the most
+# setup slack go back to their LVT twins, which have the same footprint and pins.
+proc keep_slvt_budget {share} {
+    set logic {}
+    set slvt {}
+    foreach inst [get_cells *] {
+        set master [get_property $inst ref_name]
+        if {![string match *_ASAP7_75t_* $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        lappend logic $inst
+        if {[string match *_ASAP7_75t_SL $master]} { lappend slvt $inst }
+    }
+    set excess [expr {[llength $slvt] - int($share * [llength $logic])}]
+    puts [format "vt_budget: %d of %d cells SLVT (%.1f%%), %d over the budget" \
+        [llength $slvt] [llength $logic] [expr {100.0 * [llength $slvt] / [llength $logic]}] [expr {max(0, $excess)}]]
+    if {$excess <= 0} return
+
+    set ranked {}
+    foreach inst $slvt {
+        set slack 1e30
+        foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+            set pin_slack [get_property $pin slack_max]
+            if {$pin_slack ne "" && $pin_slack ne "INF" && $pin_slack < $slack} { set slack $pin_slack }
+        }
+        lappend ranked [list $inst $slack]
+    }
+    set swapped 0
+    foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$excess - 1}]] {
+        lassign $entry inst slack
+        set master [get_property $inst ref_name]
+        replace_cell $inst [get_lib_cells [regsub {_SL$} $master _L]]
+        incr swapped
+    }
+    puts "vt_budget: $swapped SLVT cells back to LVT"
+}

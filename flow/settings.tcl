@@ -1,0 +1,86 @@
+# PLATFORM
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/asap7
+set design_top ddm_demux
+set site asap7sc7p5t
+set vts {R L SL}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vts { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [list $platform_dir/lef/fakeram7_256x256.lef]
+
+# The macro view comes last because the first Liberty file sets the time unit (ps).
+foreach corner {SS TT FF} {
+    set libs($corner) {}
+    foreach vt {RVT LVT SLVT} {
+        lappend libs($corner) \
+            $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    lappend libs($corner) $platform_dir/lib/NLDM/fakeram7_256x256.lib
+}
+set rc_file $platform_dir/setRC.tcl
+set tracks_file $platform_dir/openRoad/make_tracks.tcl
+
+# SYNTHESIS
+# DFFHQx4 has Q but no scan twin, and scan flops and gates are put in by the flow or the RTL only.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
+set slvt_share_max 0.25
+set slvt_share_layout 0.24          ;# repair keeps a point in hand below the limit
+
+# FLOORPLAN
+set die_size {}                     ;# width and height in um once the outline is frozen, else derived
+set start_utilization 0.56
+set aspect_ratio 2.0                ;# width over height
+set core_margin_x 1.08
+set core_margin_y 2.16
+set bank_channel 14.0               ;# between the A and B macros of a bank
+set middle_channel 14.0             ;# between the north and south macro rows
+set centre_column 100.0
+set macro_halo 1.08
+set tap_pair_gap 5.0                ;# narrower gaps beside macros are blocked
+
+# PINS
+set pin_layer M5
+set pin_width 0.024
+set pin_length 0.6
+set pin_end_margin 4.0              ;# from the die corners
+
+# POWER GRID
+# M6 and M8 pairs share their pitch and the distance between their VDD and VSS straps, so that each M8 pair
+# lies over an M6 pair and joins it by stacked vias.
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set pair_distance 2.8               ;# VDD to VSS centre, M6 and M8
+set m6_width 0.288
+set m6_pitch 7.2                    ;# north and south of the gather band
+set m6_gather_width 0.16            ;# the narrowest that takes an M5 via
+set m6_gather_pitch 21.6
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_spacing 1.2
+set m9_pitch 43.2
+set gather_reach 37.0               ;# the read pins lie this far from the middle channel
+
+# PLACEMENT
+set tap_distance 25
+set place_density 0.60
+set max_fanout 24
+
+# SCAN
+set scan_chains 20
+set scan_chain_max 1500
+set scan_ring_chain 0
+set scan_flop_pattern {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$}
+set scan_flop_target {SDFHx\1_ASAP7_75t_\2}
+set scan_skip {u_core_reset_sync u_ring_reset_sync}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
