@@ -100,8 +100,11 @@ First review
        the limits of 144 and 216; at three engines the limits are looser than
        96 and 168.
      - medium
-     - The limits follow the engine count. ``ENGINES`` stays 2, which the
-       limits fit.
+     - The goals follow the engine count, 48 x ceil(6/ENGINES) and that plus
+       72. Trial synthesis gave 95,460 cells at one engine and 102,524 at two,
+       so ``ENGINES`` is 1, the count nearest the planned 86,000. The goals in
+       the sign-off limits (144 and 216) are those of two engines and stand as
+       open items until the limits follow.
      - bench figures ``candidate_interval`` and ``idle_latency``
    * - R11
      - 6 mW a macro is 8.6 mA a rail; a 37 um M5 leg with no M6 over the

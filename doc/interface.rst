@@ -129,7 +129,7 @@ the same values after a core reset.
 =======  ==================  ====  ==========  ===========================================================
 address  name                type  reset       contents
 =======  ==================  ====  ==========  ===========================================================
-0x00     ``ID``              RO    0xDD02      0xDD, then ``ENGINES`` in [7:0]
+0x00     ``ID``              RO    0xDD01      0xDD, then ``ENGINES`` in [7:0]
 0x01     ``CONTROL``         RW    0x0000      [0] ``enable`` (shadow); [1] ``commit``: write 1 to
                                                request a commit, reads 1 until the commit has started
 0x02     ``PATTERN_LO``      RW    0x4688      [2:0] ``p0``, [5:3] ``p1``, [8:6] ``p2``, [11:9] ``p3``,

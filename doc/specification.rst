@@ -12,9 +12,14 @@ bit, the pipeline, the memories, clocking and resets, the floorplan, the power
 grid and scan.
 
 The size parameter is ``ENGINES`` in ``ddm_pkg``, the number of hypothesis
-engines. It is 2. A candidate then completes every 48 x ceil(6/ENGINES) = 144
-cycles, and the first result beat leaves at most 144 + 72 = 216 cycles after
+engines, from 1 to 3. A candidate completes every 48 x ceil(6/ENGINES) cycles,
+and the first result beat leaves at most that interval plus 72 cycles after
 the candidate was accepted on an idle block.
+
+``ENGINES`` is 1. The trial synthesis at the slow corner gave 95,460 cells at
+one engine, 102,524 at two and 107,190 at three (16 macros included), against
+a planned 86,000, and the rule is to take the count nearest the plan. At one
+engine the interval is 288 cycles and the latency limit 360.
 
 Function
 --------
@@ -189,16 +194,16 @@ band energy beside each bank                   ``ddm_band_energy``     3
 empty-pair search, rotation selects            ``ddm_empty_pair``      2
 read 2, rotation into the lane registers       ``ddm_band_rotate``     2
 FFT, one transmitter a cycle                   ``ddm_rx_fft``          11
-hypothesis engines, 144 steps each             ``ddm_hyp_engine``      152
+hypothesis engines, 288 steps at one engine    ``ddm_hyp_engine``      297
 winner across engines                          ``ddm_hyp_select``      2
 compensation, four rotators for 12 cycles      ``ddm_out_comp``        15
 header beat                                    ``ddm_result_tx``       1
 =============================================  ======================  ==========
 
 The figures are first estimates, and the bench measures the two that bind:
-the interval in a sustained stream (at most 144 cycles) and acceptance to the
-first result beat on an idle block with ``res_tready`` high (at most 216
-cycles). Acceptance is the cycle in which ``cand_valid`` and ``cand_ready`` are
+the interval in a sustained stream (at most 48 x ceil(6/ENGINES), 288 cycles)
+and acceptance to the first result beat on an idle block with ``res_tready``
+high (at most that plus 72, 360 cycles). Acceptance is the cycle in which ``cand_valid`` and ``cand_ready`` are
 both high.
 
 Read 1 and read 2

@@ -2,7 +2,7 @@
 package ddm_pkg;
 
   // SIZE
-  localparam int ENGINES = 2;                  // hypothesis engines, 1 to 3
+  localparam int ENGINES = 1;                  // hypothesis engines, 1 to 3
   localparam int HYPS = 6;                     // velocity hypotheses, fold f = h - 3
   localparam int HYPS_PER_ENGINE = (HYPS + ENGINES - 1) / ENGINES;
   localparam int TX = 6;

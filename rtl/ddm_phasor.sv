@@ -1,0 +1,311 @@
+// Q1.13 phasor of a 16-bit phase from the quarter-wave table.
+module ddm_phasor
+  import ddm_pkg::*;
+(
+  input  logic        clk,
+  input  logic [15:0] phase,
+  output phasor_t     p
+);
+
+  // QUARTER-WAVE TABLE, written by model/gen_phasor_table.py
+  function automatic logic [12:0] quarter_wave(input logic [8:0] index);
+    case (index)
+      9'd0: quarter_wave = 13'd0;
+      9'd1: quarter_wave = 13'd50;
+      9'd2: quarter_wave = 13'd101;
+      9'd3: quarter_wave = 13'd151;
+      9'd4: quarter_wave = 13'd201;
+      9'd5: quarter_wave = 13'd251;
+      9'd6: quarter_wave = 13'd302;
+      9'd7: quarter_wave = 13'd352;
+      9'd8: quarter_wave = 13'd402;
+      9'd9: quarter_wave = 13'd452;
+      9'd10: quarter_wave = 13'd502;
+      9'd11: quarter_wave = 13'd553;
+      9'd12: quarter_wave = 13'd603;
+      9'd13: quarter_wave = 13'd653;
+      9'd14: quarter_wave = 13'd703;
+      9'd15: quarter_wave = 13'd753;
+      9'd16: quarter_wave = 13'd803;
+      9'd17: quarter_wave = 13'd853;
+      9'd18: quarter_wave = 13'd903;
+      9'd19: quarter_wave = 13'd953;
+      9'd20: quarter_wave = 13'd1003;
+      9'd21: quarter_wave = 13'd1053;
+      9'd22: quarter_wave = 13'd1102;
+      9'd23: quarter_wave = 13'd1152;
+      9'd24: quarter_wave = 13'd1202;
+      9'd25: quarter_wave = 13'd1252;
+      9'd26: quarter_wave = 13'd1301;
+      9'd27: quarter_wave = 13'd1351;
+      9'd28: quarter_wave = 13'd1401;
+      9'd29: quarter_wave = 13'd1450;
+      9'd30: quarter_wave = 13'd1499;
+      9'd31: quarter_wave = 13'd1549;
+      9'd32: quarter_wave = 13'd1598;
+      9'd33: quarter_wave = 13'd1647;
+      9'd34: quarter_wave = 13'd1697;
+      9'd35: quarter_wave = 13'd1746;
+      9'd36: quarter_wave = 13'd1795;
+      9'd37: quarter_wave = 13'd1844;
+      9'd38: quarter_wave = 13'd1893;
+      9'd39: quarter_wave = 13'd1942;
+      9'd40: quarter_wave = 13'd1990;
+      9'd41: quarter_wave = 13'd2039;
+      9'd42: quarter_wave = 13'd2088;
+      9'd43: quarter_wave = 13'd2136;
+      9'd44: quarter_wave = 13'd2185;
+      9'd45: quarter_wave = 13'd2233;
+      9'd46: quarter_wave = 13'd2282;
+      9'd47: quarter_wave = 13'd2330;
+      9'd48: quarter_wave = 13'd2378;
+      9'd49: quarter_wave = 13'd2426;
+      9'd50: quarter_wave = 13'd2474;
+      9'd51: quarter_wave = 13'd2522;
+      9'd52: quarter_wave = 13'd2570;
+      9'd53: quarter_wave = 13'd2617;
+      9'd54: quarter_wave = 13'd2665;
+      9'd55: quarter_wave = 13'd2712;
+      9'd56: quarter_wave = 13'd2760;
+      9'd57: quarter_wave = 13'd2807;
+      9'd58: quarter_wave = 13'd2854;
+      9'd59: quarter_wave = 13'd2901;
+      9'd60: quarter_wave = 13'd2948;
+      9'd61: quarter_wave = 13'd2995;
+      9'd62: quarter_wave = 13'd3042;
+      9'd63: quarter_wave = 13'd3088;
+      9'd64: quarter_wave = 13'd3135;
+      9'd65: quarter_wave = 13'd3181;
+      9'd66: quarter_wave = 13'd3228;
+      9'd67: quarter_wave = 13'd3274;
+      9'd68: quarter_wave = 13'd3320;
+      9'd69: quarter_wave = 13'd3366;
+      9'd70: quarter_wave = 13'd3411;
+      9'd71: quarter_wave = 13'd3457;
+      9'd72: quarter_wave = 13'd3503;
+      9'd73: quarter_wave = 13'd3548;
+      9'd74: quarter_wave = 13'd3593;
+      9'd75: quarter_wave = 13'd3638;
+      9'd76: quarter_wave = 13'd3683;
+      9'd77: quarter_wave = 13'd3728;
+      9'd78: quarter_wave = 13'd3773;
+      9'd79: quarter_wave = 13'd3817;
+      9'd80: quarter_wave = 13'd3862;
+      9'd81: quarter_wave = 13'd3906;
+      9'd82: quarter_wave = 13'd3950;
+      9'd83: quarter_wave = 13'd3994;
+      9'd84: quarter_wave = 13'd4038;
+      9'd85: quarter_wave = 13'd4081;
+      9'd86: quarter_wave = 13'd4125;
+      9'd87: quarter_wave = 13'd4168;
+      9'd88: quarter_wave = 13'd4212;
+      9'd89: quarter_wave = 13'd4255;
+      9'd90: quarter_wave = 13'd4297;
+      9'd91: quarter_wave = 13'd4340;
+      9'd92: quarter_wave = 13'd4383;
+      9'd93: quarter_wave = 13'd4425;
+      9'd94: quarter_wave = 13'd4467;
+      9'd95: quarter_wave = 13'd4509;
+      9'd96: quarter_wave = 13'd4551;
+      9'd97: quarter_wave = 13'd4593;
+      9'd98: quarter_wave = 13'd4634;
+      9'd99: quarter_wave = 13'd4676;
+      9'd100: quarter_wave = 13'd4717;
+      9'd101: quarter_wave = 13'd4758;
+      9'd102: quarter_wave = 13'd4799;
+      9'd103: quarter_wave = 13'd4840;
+      9'd104: quarter_wave = 13'd4880;
+      9'd105: quarter_wave = 13'd4920;
+      9'd106: quarter_wave = 13'd4960;
+      9'd107: quarter_wave = 13'd5000;
+      9'd108: quarter_wave = 13'd5040;
+      9'd109: quarter_wave = 13'd5080;
+      9'd110: quarter_wave = 13'd5119;
+      9'd111: quarter_wave = 13'd5158;
+      9'd112: quarter_wave = 13'd5197;
+      9'd113: quarter_wave = 13'd5236;
+      9'd114: quarter_wave = 13'd5274;
+      9'd115: quarter_wave = 13'd5313;
+      9'd116: quarter_wave = 13'd5351;
+      9'd117: quarter_wave = 13'd5389;
+      9'd118: quarter_wave = 13'd5427;
+      9'd119: quarter_wave = 13'd5464;
+      9'd120: quarter_wave = 13'd5501;
+      9'd121: quarter_wave = 13'd5539;
+      9'd122: quarter_wave = 13'd5575;
+      9'd123: quarter_wave = 13'd5612;
+      9'd124: quarter_wave = 13'd5649;
+      9'd125: quarter_wave = 13'd5685;
+      9'd126: quarter_wave = 13'd5721;
+      9'd127: quarter_wave = 13'd5757;
+      9'd128: quarter_wave = 13'd5793;
+      9'd129: quarter_wave = 13'd5828;
+      9'd130: quarter_wave = 13'd5863;
+      9'd131: quarter_wave = 13'd5898;
+      9'd132: quarter_wave = 13'd5933;
+      9'd133: quarter_wave = 13'd5968;
+      9'd134: quarter_wave = 13'd6002;
+      9'd135: quarter_wave = 13'd6036;
+      9'd136: quarter_wave = 13'd6070;
+      9'd137: quarter_wave = 13'd6104;
+      9'd138: quarter_wave = 13'd6137;
+      9'd139: quarter_wave = 13'd6170;
+      9'd140: quarter_wave = 13'd6203;
+      9'd141: quarter_wave = 13'd6236;
+      9'd142: quarter_wave = 13'd6268;
+      9'd143: quarter_wave = 13'd6300;
+      9'd144: quarter_wave = 13'd6333;
+      9'd145: quarter_wave = 13'd6364;
+      9'd146: quarter_wave = 13'd6396;
+      9'd147: quarter_wave = 13'd6427;
+      9'd148: quarter_wave = 13'd6458;
+      9'd149: quarter_wave = 13'd6489;
+      9'd150: quarter_wave = 13'd6519;
+      9'd151: quarter_wave = 13'd6550;
+      9'd152: quarter_wave = 13'd6580;
+      9'd153: quarter_wave = 13'd6610;
+      9'd154: quarter_wave = 13'd6639;
+      9'd155: quarter_wave = 13'd6669;
+      9'd156: quarter_wave = 13'd6698;
+      9'd157: quarter_wave = 13'd6726;
+      9'd158: quarter_wave = 13'd6755;
+      9'd159: quarter_wave = 13'd6783;
+      9'd160: quarter_wave = 13'd6811;
+      9'd161: quarter_wave = 13'd6839;
+      9'd162: quarter_wave = 13'd6867;
+      9'd163: quarter_wave = 13'd6894;
+      9'd164: quarter_wave = 13'd6921;
+      9'd165: quarter_wave = 13'd6948;
+      9'd166: quarter_wave = 13'd6974;
+      9'd167: quarter_wave = 13'd7001;
+      9'd168: quarter_wave = 13'd7027;
+      9'd169: quarter_wave = 13'd7052;
+      9'd170: quarter_wave = 13'd7078;
+      9'd171: quarter_wave = 13'd7103;
+      9'd172: quarter_wave = 13'd7128;
+      9'd173: quarter_wave = 13'd7152;
+      9'd174: quarter_wave = 13'd7177;
+      9'd175: quarter_wave = 13'd7201;
+      9'd176: quarter_wave = 13'd7225;
+      9'd177: quarter_wave = 13'd7248;
+      9'd178: quarter_wave = 13'd7272;
+      9'd179: quarter_wave = 13'd7295;
+      9'd180: quarter_wave = 13'd7317;
+      9'd181: quarter_wave = 13'd7340;
+      9'd182: quarter_wave = 13'd7362;
+      9'd183: quarter_wave = 13'd7384;
+      9'd184: quarter_wave = 13'd7405;
+      9'd185: quarter_wave = 13'd7427;
+      9'd186: quarter_wave = 13'd7448;
+      9'd187: quarter_wave = 13'd7469;
+      9'd188: quarter_wave = 13'd7489;
+      9'd189: quarter_wave = 13'd7509;
+      9'd190: quarter_wave = 13'd7529;
+      9'd191: quarter_wave = 13'd7549;
+      9'd192: quarter_wave = 13'd7568;
+      9'd193: quarter_wave = 13'd7588;
+      9'd194: quarter_wave = 13'd7606;
+      9'd195: quarter_wave = 13'd7625;
+      9'd196: quarter_wave = 13'd7643;
+      9'd197: quarter_wave = 13'd7661;
+      9'd198: quarter_wave = 13'd7679;
+      9'd199: quarter_wave = 13'd7696;
+      9'd200: quarter_wave = 13'd7713;
+      9'd201: quarter_wave = 13'd7730;
+      9'd202: quarter_wave = 13'd7746;
+      9'd203: quarter_wave = 13'd7763;
+      9'd204: quarter_wave = 13'd7779;
+      9'd205: quarter_wave = 13'd7794;
+      9'd206: quarter_wave = 13'd7809;
+      9'd207: quarter_wave = 13'd7825;
+      9'd208: quarter_wave = 13'd7839;
+      9'd209: quarter_wave = 13'd7854;
+      9'd210: quarter_wave = 13'd7868;
+      9'd211: quarter_wave = 13'd7882;
+      9'd212: quarter_wave = 13'd7895;
+      9'd213: quarter_wave = 13'd7909;
+      9'd214: quarter_wave = 13'd7921;
+      9'd215: quarter_wave = 13'd7934;
+      9'd216: quarter_wave = 13'd7946;
+      9'd217: quarter_wave = 13'd7959;
+      9'd218: quarter_wave = 13'd7970;
+      9'd219: quarter_wave = 13'd7982;
+      9'd220: quarter_wave = 13'd7993;
+      9'd221: quarter_wave = 13'd8004;
+      9'd222: quarter_wave = 13'd8014;
+      9'd223: quarter_wave = 13'd8025;
+      9'd224: quarter_wave = 13'd8035;
+      9'd225: quarter_wave = 13'd8044;
+      9'd226: quarter_wave = 13'd8054;
+      9'd227: quarter_wave = 13'd8063;
+      9'd228: quarter_wave = 13'd8071;
+      9'd229: quarter_wave = 13'd8080;
+      9'd230: quarter_wave = 13'd8088;
+      9'd231: quarter_wave = 13'd8096;
+      9'd232: quarter_wave = 13'd8103;
+      9'd233: quarter_wave = 13'd8111;
+      9'd234: quarter_wave = 13'd8117;
+      9'd235: quarter_wave = 13'd8124;
+      9'd236: quarter_wave = 13'd8130;
+      9'd237: quarter_wave = 13'd8136;
+      9'd238: quarter_wave = 13'd8142;
+      9'd239: quarter_wave = 13'd8147;
+      9'd240: quarter_wave = 13'd8153;
+      9'd241: quarter_wave = 13'd8157;
+      9'd242: quarter_wave = 13'd8162;
+      9'd243: quarter_wave = 13'd8166;
+      9'd244: quarter_wave = 13'd8170;
+      9'd245: quarter_wave = 13'd8173;
+      9'd246: quarter_wave = 13'd8177;
+      9'd247: quarter_wave = 13'd8180;
+      9'd248: quarter_wave = 13'd8182;
+      9'd249: quarter_wave = 13'd8184;
+      9'd250: quarter_wave = 13'd8186;
+      9'd251: quarter_wave = 13'd8188;
+      9'd252: quarter_wave = 13'd8190;
+      9'd253: quarter_wave = 13'd8191;
+      9'd254: quarter_wave = 13'd8191;
+      9'd255: quarter_wave = 13'd8191;
+      9'd256: quarter_wave = 13'd8191;
+      default: quarter_wave = 13'd0;
+    endcase
+  endfunction
+  // END OF TABLE
+
+  // TABLE LOOKUP
+  // phase[5:0] lies below the table resolution and is not used.
+  logic [7:0]  offset;
+  logic [8:0]  mirror;
+  logic [12:0] cos_magnitude;
+  logic [12:0] sin_magnitude;
+  logic        cos_negative;
+  logic        sin_negative;
+
+  assign offset = phase[13:6];
+  assign mirror = 9'd256 - {1'b0, offset};
+
+  always_ff @(posedge clk) begin
+    if (phase[14]) begin
+      cos_magnitude <= quarter_wave({1'b0, offset});
+      sin_magnitude <= quarter_wave(mirror);
+    end else begin
+      cos_magnitude <= quarter_wave(mirror);
+      sin_magnitude <= quarter_wave({1'b0, offset});
+    end
+    cos_negative <= phase[15] ^ phase[14];
+    sin_negative <= phase[15];
+  end
+
+  // QUADRANT SIGNS
+  q13_t cos_value;
+  q13_t sin_value;
+
+  assign cos_value = {1'b0, cos_magnitude};
+  assign sin_value = {1'b0, sin_magnitude};
+
+  always_ff @(posedge clk) begin
+    p.cos <= cos_negative ? -cos_value : cos_value;
+    p.sin <= sin_negative ? -sin_value : sin_value;
+  end
+
+endmodule
