@@ -148,11 +148,22 @@ module ddm_out_comp
   end
 
   // PHASOR
+  stored_t    current;
+  logic [9:0] issue_index;
   logic [9:0] phase_index;
   phasor_t    rotator;
 
+  assign current = stored[next_slot];
+
+  always_comb begin
+    issue_index = current.index[0];
+    for (int m = 1; m < TX; m++)
+      if (issue_group[3:1] == 3'(m))
+        issue_index = current.index[m];
+  end
+
   always_ff @(posedge clk)
-    phase_index <= stored[next_slot].index[issue_group[3:1]];
+    phase_index <= issue_index;
 
   ddm_phasor u_phasor (
     .clk  (clk),
@@ -175,11 +186,11 @@ module ddm_out_comp
 
   // HEADER
   assign header_load = start;
-  assign header_hyp = stored[next_slot].hyp;
-  assign header_beam = stored[next_slot].beam;
-  assign header_peak = stored[next_slot].peak;
-  assign header_hyp_tie = stored[next_slot].hyp_tie;
-  assign header_hyp_peak = stored[next_slot].hyp_peak;
+  assign header_hyp = current.hyp;
+  assign header_beam = current.beam;
+  assign header_peak = current.peak;
+  assign header_hyp_tie = current.hyp_tie;
+  assign header_hyp_peak = current.hyp_peak;
 
   assign out_idle = !(|slot_occupied) && tx_idle;
 

@@ -76,7 +76,8 @@ module ddm_result_tx
 
   // BUFFER STATE
   // A packet is pending from its header load until beat 3 enters the pin
-  // registers; the two toggles live on either side of the pin clock gate.
+  // registers. The toggle that ends it sits behind the pin clock gate, so it
+  // moves only on an edge that loads a beat.
   logic       packet_in;
   logic       packet_out;
   logic       pending;
@@ -174,8 +175,8 @@ module ddm_result_tx
   always_ff @(posedge pin_clk)
     res_tdata <= beat_word;
 
-  // The reset synchronizer asserts at once, so valid is masked until the
-  // first clock edge in reset clears the pin register.
+  // Valid is masked by the reset itself, because the reset asserts without a
+  // clock edge and the pin register clears only at the next one.
   assign res_tvalid = tvalid && !rst;
 
   // RESULT EVENT

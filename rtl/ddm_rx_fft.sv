@@ -111,13 +111,21 @@ module ddm_rx_fft
   assign fft_slot = stage_slot[DEPTH-1];
 
   // INPUT REGISTER
+  bin_t fed_lane;
   q15_t x_re [RX];
   q15_t x_im [RX];
 
+  always_comb begin
+    fed_lane = lanes[0];
+    for (int m = 1; m < TX; m++)
+      if (feed_tx == 3'(m))
+        fed_lane = lanes[m];
+  end
+
   always_ff @(posedge fft_clk) begin
     for (int r = 0; r < RX; r++) begin
-      x_re[r] <= lanes[feed_tx][r].i;
-      x_im[r] <= lanes[feed_tx][r].q;
+      x_re[r] <= fed_lane[r].i;
+      x_im[r] <= fed_lane[r].q;
     end
   end
 
