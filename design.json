@@ -57,20 +57,22 @@
       "tb/ddm_demux_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=tiles +seed=1",
-      "+test=numeric +seed=1",
-      "+test=ring +seed=1",
-      "+test=commit +seed=1",
-      "+test=resets_core +seed=1",
-      "+test=resets_ring +seed=1",
-      "+test=resets_cross +seed=1"
+      "+test=latency +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=tiles +seed=4",
+      "+test=numeric +seed=5",
+      "+test=ring +seed=6",
+      "+test=commit +seed=7",
+      "+test=resets +seed=8",
+      "+test=resets_core_steps +seed=9",
+      "+test=resets_ring_steps +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
