@@ -237,12 +237,17 @@ module ddm_ring_node
     ring_out_data[15:0] <= read_hit ? read_value : frame_data;
   end
 
+  logic out_valid_q;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring_out_valid <= 1'b0;
+      out_valid_q <= 1'b0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      out_valid_q <= ring_in_valid;
     end
   end
+
+  // The reset asserts asynchronously, so a frame leaving as it lands is cut at once.
+  assign ring_out_valid = out_valid_q & ~ring_rst;
 
 endmodule
