@@ -117,7 +117,10 @@ A frame on ``ring_in_data`` with ``ring_in_valid`` high leaves on
 for this node writes the register and is forwarded unchanged. A read frame for
 this node is forwarded with ``[15:0]`` replaced by the register's value (0 for
 an unmapped address). Frames for other nodes pass unchanged. Writes to
-read-only or unmapped addresses are ignored.
+read-only or unmapped addresses are ignored. A frame that arrives while the
+ring is in reset is dropped, up to the second ``ring_clk`` edge after
+``ring_rst_n`` rises, when the synchronized reset ends; later frames are handled
+like any other.
 
 Registers
 ~~~~~~~~~

@@ -290,7 +290,16 @@ Each reset pin goes through a ``ddm_reset_sync`` in its own domain: asserted
 asynchronously and released after two clock edges. In ``scan_mode`` the
 synchronizer passes the pin through. Every other flop has a synchronous reset
 or none. Every clock gate's enable is ORed with its domain's synchronized
-reset, so a reset reaches registers behind a closed gate.
+reset, so a reset reaches registers behind a closed gate. The gates of the
+three registers that hold a configuration or status copy for the other side
+(holding, staging and snapshot) are the exception: those registers have no
+reset, and opening their gates in a reset could change a copy that the other
+side is still reading.
+
+The ready and valid outputs (``cube_tready``, ``cand_ready``, ``res_tvalid``
+and ``ring_out_valid``) are registers ANDed with the inverted synchronized
+reset of their domain, which asserts asynchronously, so they fall as soon as
+the reset pin is asserted.
 
 Each reset must be held low for at least 40 ns (four ``ring_clk`` cycles, 60
 ``core_clk`` cycles). That covers its own synchronizer, one open edge of every
