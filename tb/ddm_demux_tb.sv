@@ -436,7 +436,8 @@ module ddm_demux_tb;
   longint header_cycle;
 
   always @(posedge core_clk) begin
-    if (core_rst_n && res_tvalid && res_tready) begin
+    // Outputs are judged only once the first reset has acted.
+    if (core_resets > 0 && core_rst_n && res_tvalid && res_tready) begin
       if (res_tlast !== (beat_index == 3)) begin
         fail($sformatf("res_tlast is %0b on beat %0d of a packet", res_tlast, beat_index));
       end
@@ -533,7 +534,7 @@ module ddm_demux_tb;
       if (!res_tvalid) fail("res_tvalid fell before res_tready");
       else if (res_tdata != held_data || res_tlast != held_last) fail("res_tdata or res_tlast changed while res_tready was low");
     end
-    hold_pending = core_rst_n && res_tvalid && !res_tready;
+    hold_pending = core_resets > 0 && core_rst_n && res_tvalid && !res_tready;
     held_data = res_tdata;
     held_last = res_tlast;
     held_resets = core_resets;
@@ -588,19 +589,43 @@ module ddm_demux_tb;
 
   // RING MONITOR
   // A frame sampled on ring_in at one edge must leave on ring_out by the next.
+  // Frames sampled in reset or on the first two edges after ring_rst_n rises are
+  // dropped, and a frame in flight when the reset is asserted is lost. A reset
+  // edge in the same instant as a ring edge leaves the count open by one edge.
   logic        ring_previous_valid = 0;
   logic [31:0] ring_previous_data;
-  int          ring_quiet = 0;              // ring edges since ring_rst_n was last low
+  int          ring_previous_index = 0;
+  realtime     ring_previous_time = 0;
+  int          ring_quiet = 0;              // ring edges since ring_rst_n rose, this one included
+  bit          ring_release_open = 0;
+  realtime     ring_release_time = 0;
   logic [32:0] ring_responses [$];          // {dropped, frame out}
 
+  always @(posedge ring_rst_n) ring_release_time = $realtime;
+
   always @(posedge ring_clk) begin
-    bit drop_allowed;
-    drop_allowed = !ring_rst_n || ring_quiet <= 3;
+    bit must_drop;
+    bit may_drop;
+    if (!ring_rst_n) begin
+      ring_quiet = 0;
+    end else if (ring_quiet < 1000) begin
+      ring_quiet++;
+      if (ring_quiet == 1) ring_release_open = $realtime - ring_release_time < 0.001;
+    end
     if (started && ring_previous_valid) begin
+      must_drop = ring_previous_index <= 2;
+      may_drop = must_drop || ring_reset_time >= ring_previous_time ||
+                 (ring_release_open && ring_previous_index <= 3);
+      if (must_drop && ring_previous_index > 0 && ring_release_open) must_drop = 0;
+      if (ring_previous_index == 0 && ring_previous_time - ring_reset_time < 0.001) must_drop = 0;
       if (!ring_out_valid) begin
-        if (!drop_allowed) fail($sformatf("ring frame %08h did not leave one ring cycle later", ring_previous_data));
+        if (!may_drop) fail($sformatf("ring frame %08h did not leave one ring cycle later", ring_previous_data));
         ring_responses.push_back({1'b1, ring_previous_data});
       end else begin
+        if (must_drop) begin
+          fail($sformatf("ring frame %08h sampled on edge %0d after the ring reset was not dropped",
+                         ring_previous_data, ring_previous_index));
+        end
         if (ring_out_data[31:16] != ring_previous_data[31:16]) begin
           fail($sformatf("ring frame %08h left as %08h", ring_previous_data, ring_out_data));
         end else if (!(ring_previous_data[31] && ring_previous_data[30:24] == NODE) &&
@@ -614,8 +639,8 @@ module ddm_demux_tb;
     end
     ring_previous_valid <= ring_in_valid;
     ring_previous_data <= ring_in_data;
-    if (!ring_rst_n) ring_quiet = 0;
-    else if (ring_quiet < 1000) ring_quiet++;
+    ring_previous_index <= ring_quiet;
+    ring_previous_time <= $realtime;
   end
 
   // RING MASTER
@@ -970,7 +995,13 @@ module ddm_demux_tb;
     core_wait(200);
     if (tile_first_cycle[release_tile] >= 0) fail("tile of the early release started before the release word");
     barrier = 2;
-    wait_all_done(120000.0);
+    wait_stage_idle(2, 80000.0, "tiles");
+
+    // Both halves free, then twice two tiles with one number.
+    barrier = 3;
+    wait_stage_idle(3, 40000.0, "tiles");
+    barrier = 4;
+    wait_all_done(40000.0);
 
     // Tile 0 can only start once tile 62, the older full half, is released.
     for (int t = 0; t < tile_count; t++) begin
@@ -998,6 +1029,44 @@ module ddm_demux_tb;
     check_counters("numeric");
   endtask
 
+  // Six write frames on consecutive ring edges across the end of a ring reset
+  // that ends half a ring cycle after an edge. The first is sampled in reset and
+  // the next two on the first and second edges after ring_rst_n rises, so only
+  // the last three may be written.
+  task automatic ring_release_window();
+    logic [31:0] frames [$];
+    logic [32:0] replies [$];
+    logic [15:0] value;
+    for (int m = 0; m < 6; m++) begin
+      frames.push_back(frame(0, NODE, REG_TX_OFFSET + 8'(m), 16'h1111 * 16'(m + 1) + 16'h0800));
+    end
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS / 2);
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        #(RESET_NS);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        ring_wait(2);
+        ring_burst(frames, replies);
+      end
+    join
+    foreach (frames[m]) begin
+      if (m >= replies.size()) begin
+        fail("frames across the end of the ring reset lost by the bench monitor");
+        break;
+      end
+      if (replies[m][32] != (m < 3)) begin
+        fail($sformatf("frame %0d across the end of the ring reset: dropped %0b", m, replies[m][32]));
+      end
+      value = m < 3 ? 16'h0000 : frames[m][15:0];
+      expect_register(REG_TX_OFFSET + 8'(m), 16'hFFFF, value,
+                      $sformatf("frame %0d across the end of the ring reset", m));
+    end
+  endtask
+
   task automatic test_ring();
     logic [31:0] frames [$];
     logic [32:0] replies [$];
@@ -1012,6 +1081,10 @@ module ddm_demux_tb;
     // reset values
     check_shadow_reset("after both resets");
     for (int a = 'h30; a <= 'h34; a++) poll_register(8'(a), 16'hFFFF, 16'h0000, 10000.0, "status after both resets");
+
+    // frames around the end of a ring reset
+    ring_release_window();
+    check_shadow_control("after the ring reset window");
 
     // every read-write register written and read back
     address = {REG_CONTROL, REG_PATTERN_LO, REG_PATTERN_HI};
@@ -1144,8 +1217,8 @@ module ddm_demux_tb;
 
     // RING RESET IN MID-TRAFFIC
     // A burst of writes runs through the reset. Frames before it are undone by the
-    // reset, frames during it are dropped whole, and the frame in the first ring
-    // cycle after it, like every later one, is either dropped whole or taken.
+    // reset, frames up to the second ring edge after it are dropped whole, and
+    // later ones are taken. The ring monitor checks the edge.
     while (cube_events < 2) @(posedge core_clk);
     address = {REG_PATTERN_LO, REG_PATTERN_HI};
     for (int m = 0; m < 6; m++) address.push_back(REG_TX_OFFSET + 8'(m));

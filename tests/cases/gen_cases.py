@@ -8,8 +8,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
+import model.ddm_model as model  # noqa: E402
 from model.ddm_model import (  # noqa: E402
-    Block, pack_beat, pack_candidate, pattern_ok, process_candidate,
+    Block, band_energy, empty_pair, pack_beat, pack_candidate, pattern_ok, process_candidate,
+    rne_shift, sat16,
 )
 
 CASES = Path(__file__).resolve().parent
@@ -430,6 +432,127 @@ def uniform_words(sample_of):
     return [[sample_of(b, r) for r in range(8)] for b in range(8)]
 
 
+# ROUNDING AND ENERGY TIES
+
+PLAIN_CMUL = model.cmul
+PLAIN_FFT8 = model.fft8
+TWIDDLES = (model.TWIDDLE_1, model.TWIDDLE_3)
+
+
+def round_half_odd(v, n):
+    q = v >> n
+    rem = v - (q << n)
+    half = 1 << (n - 1)
+    if rem > half or (rem == half and not q & 1):
+        q += 1
+    return q
+
+
+def beats_with_other_tie(run, cand, config_id, twiddle, part):
+    """Packet of a candidate if one twiddle product of the FFT rounded ties to odd.
+
+    Only used to prove that a vector lands on a tie that reaches the header. The
+    model is patched for the one call, since cmul also serves the engines, whose
+    phasors can equal a twiddle.
+    """
+    def cmul_other(a, w):
+        if tuple(w) != twiddle:
+            return PLAIN_CMUL(a, w)
+        exact = [a[0] * w[0] - a[1] * w[1], a[0] * w[1] + a[1] * w[0]]
+        rounded = [rne_shift(value, 13) for value in exact]
+        rounded[part] = round_half_odd(exact[part], 13)
+        return sat16(rounded[0]), sat16(rounded[1])
+
+    def fft8_other(x):
+        model.cmul = cmul_other
+        try:
+            return PLAIN_FFT8(x)
+        finally:
+            model.cmul = PLAIN_CMUL
+
+    model.fft8 = fft8_other
+    try:
+        return run.expected(cand, config_id)['beats']
+    finally:
+        model.fft8 = PLAIN_FFT8
+
+
+def twiddle_tie_words(run, config_id, rotation):
+    """Bank words whose W(1) and W(3) products in the FFT end exactly on one half.
+
+    Each transmitter has one odd receiver at (4p, 4q), which reaches stage 3 as
+    (p, q) or (q, -p) with no rounding on the way. p + q or q - p is an odd
+    multiple of 4096, so 5793 times it leaves a remainder of exactly 4096. Even
+    receivers feed only the exact butterflies and carry noise. The empty bands
+    are zero.
+    """
+    rng = run.random
+    config = run.configs[config_id]
+    words = [[(0, 0)] * 8 for _ in range(8)]
+    for m in range(6):
+        lane = [(0, 0)] * 8
+        for r in (0, 2, 4, 6):
+            lane[r] = (rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+        while True:
+            p = rng.randint(-6000, 6000)
+            offset = rng.choice((4096, -4096, 12288, -12288))
+            q = offset - p if rng.randrange(2) else p + offset
+            if abs(q) <= 8191:
+                break
+        lane[rng.choice((1, 3, 5, 7))] = (4 * p, 4 * q)
+        words[(rotation + config.pattern[m]) % 8] = lane
+    return words
+
+
+def energy_tie_words(run, config_id, bank, kind):
+    """Bank words with two equal least empty-pair sums, one of them through `bank`.
+
+    Quiet banks X, X + delta and X + 2 delta, delta being the distance of the
+    empty slots, form two pairs that share the middle bank, so the sums tie when
+    X and X + 2 delta have equal energy, and `bank` is X or X + 2 delta. Every
+    receiver of `bank` has a dominant component, I on even receivers and Q on odd
+    ones (swapped by kind bit 1), negative when kind bit 0 is set. A magnitude one
+    unit off in `bank` then moves the rotation or clears the flag.
+    """
+    rng = run.random
+    config = run.configs[config_id]
+    delta = (config.pattern[7] - config.pattern[6]) % 8
+    low = bank if bank % 2 == 0 else (bank - 2 * delta) % 8
+    quiet = [low, (low + delta) % 8, (low + 2 * delta) % 8]
+    partner = quiet[2] if bank == low else low
+    words = [[(rng.randint(-12000, 12000), rng.randint(-12000, 12000)) for _ in range(8)]
+             for _ in range(8)]
+    sizes = []
+    for r in range(8):
+        major = rng.randint(300, 1200)
+        sizes.append((major, rng.randint(0, major - 4)))
+    sign = -1 if kind & 1 else 1
+    for r, (major, minor) in enumerate(sizes):
+        minor *= rng.choice((-1, 1))
+        if (r % 2 == 1) != bool(kind & 2):
+            words[bank][r] = (minor, sign * major)
+        else:
+            words[bank][r] = (sign * major, minor)
+        major *= rng.choice((-1, 1))
+        minor *= rng.choice((-1, 1))
+        words[partner][r] = (major, minor) if rng.randrange(2) else (minor, major)
+        words[quiet[1]][r] = (rng.randint(-1200, 1200), rng.randint(-1200, 1200))
+    return words
+
+
+def check_energy_tie(run, words, config_id, bank):
+    pattern = run.configs[config_id].pattern
+    energies = [band_energy(words[b]) for b in range(8)]
+    found = empty_pair(energies, pattern)
+    if not found[1]:
+        raise SystemExit(f'{run.name}: energy tie vector for bank {bank} has no tie')
+    for change in (-1, 1):
+        moved = list(energies)
+        moved[bank] += change
+        if empty_pair(moved, pattern) == found:
+            raise SystemExit(f'{run.name}: energy tie in bank {bank} is not sensitive to {change}')
+
+
 # RUNS
 
 def tile_group(run, seq, count, config_id=0, gate=None, targets=0, last=True, barrier=1,
@@ -546,6 +669,25 @@ def run_tiles():
     run.candidate(40, 1, 1, expect=DROP)
     tile_group(run, t5, 4, targets=1)
 
+    # Both full halves hold tile 7, and the one filled first must be read. The
+    # bench raises barrier 3 only when both halves are free, so tile 6 takes
+    # half 0 and the first tile 7 half 1; the second tile 7 takes half 0 once
+    # tile 6 is released.
+    t6 = run.tile(6, barrier=3)
+    t7_first = run.tile(7, barrier=3)
+    t7_second = run.tile(7, barrier=3)
+    run.candidate(6, 0, 0, release=True, gate=run.last_beat(t7_first), barrier=3,
+                  expect=RELEASE)
+    tile_group(run, t7_first, 3, gate=run.last_beat(t7_second), barrier=3, targets=1,
+               expect=RESULT)
+    tile_group(run, t7_second, 2, gate=run.last_beat(t7_second), barrier=3, expect=RESULT)
+
+    # The same from free halves, so the first tile 8 is in half 0.
+    t8_first = run.tile(8, barrier=4)
+    t8_second = run.tile(8, barrier=4)
+    tile_group(run, t8_first, 2, gate=run.last_beat(t8_second), barrier=4, expect=RESULT)
+    tile_group(run, t8_second, 2, gate=run.last_beat(t8_second), barrier=4, expect=RESULT)
+
     # The bench raises barrier 2 a while after the release word is presented.
     run.params = [release, t2]
     run.simulate()
@@ -617,6 +759,44 @@ def run_numeric():
         index = run.candidate(32, range_bin, k, source=offsets, last=i == 13,
                               gate=run.first_beat(offsets), barrier=2, configs=(1,))
         check_fold(run, index, fold, d)
+
+    # Ties: one candidate asked twice in a row, energy sums and FFT products.
+    ties = run.tile(33, shifts=[10] * 8, barrier=2)
+    cells = []
+    for _ in range(2):
+        range_bin, k, fold, d = add_target(run, ties, 1, -3, amplitude=5000)
+        cells += [(range_bin, k, fold, d)] * 2
+    for bank in range(8):
+        for kind in range(4):
+            range_bin, k = run.free_cell(ties)
+            words = energy_tie_words(run, 1, bank, kind)
+            check_energy_tie(run, words, 1, bank)
+            run.place(ties, range_bin, k, words)
+            cells.append((range_bin, k, None, None))
+    twiddle_first = len(cells)
+    for _ in range(12):
+        range_bin, k = run.free_cell(ties)
+        run.place(ties, range_bin, k, twiddle_tie_words(run, 1, run.random.randrange(8)))
+        cells.append((range_bin, k, None, None))
+    indices = []
+    for i, (range_bin, k, fold, d) in enumerate(cells):
+        index = run.candidate(33, range_bin, k, source=ties, last=i == len(cells) - 1,
+                              gate=run.last_beat(ties), barrier=2, configs=(1,))
+        if fold is not None:
+            check_fold(run, index, fold, d)
+            if run.expected(run.candidates[index], 1)['hypothesis_tie']:
+                raise SystemExit(f'{run.name}: fold -3 target of candidate {index} has a tie')
+        indices.append(index)
+    for twiddle in TWIDDLES:
+        for part in (0, 1):
+            seen = 0
+            for index in indices[twiddle_first:]:
+                cand = run.candidates[index]
+                if beats_with_other_tie(run, cand, 1, twiddle, part) != run.expected(cand, 1)['beats']:
+                    seen += 1
+            if seen < 3:
+                raise SystemExit(f'{run.name}: only {seen} vectors show a tie of twiddle '
+                                 f'{twiddle} part {part}')
 
     run.steps[1] = lambda block: run.commit(block, 1)
     run.simulate()
