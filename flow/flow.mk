@@ -2,7 +2,8 @@
 # Each stage saves its database, a DEF and a netlist under FLOW_RESULTS, and make restarts from the first
 # stage whose inputs changed. SYNTH_RUN and PNR_RUN come from the includes in tools/.
 FLOW_DIR ?= build/flow
-FLOW_STAGES = synth floorplan place
+FLOW_STAGES = synth floorplan place cts route
+FLOW_FINAL = gds
 PYTHON ?= python3
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD ?= openroad
@@ -17,7 +18,8 @@ FLOW_SETTINGS = flow/settings.tcl
 FUNC_SDC = flow/constraints/func.sdc
 SHIFT_SDC = flow/constraints/shift.sdc
 FLOW_COMMON = flow/scripts/load.tcl flow/scripts/vt_budget.tcl $(FLOW_SETTINGS) $(FUNC_SDC)
-FLOW_ENV = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC)
+FLOW_ENV = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) \
+	FLOW_SHIFT_SDC=$(SHIFT_SDC)
 
 # STAGE OUTPUTS
 NETLIST_synth = $(SYNTH_NETLIST)
@@ -25,13 +27,21 @@ NETLIST_floorplan = $(SYNTH_NETLIST)
 NETLIST_place = $(FLOW_RESULTS)/4_3_placed.v
 DEF_floorplan = $(FLOW_RESULTS)/2_floorplan.def
 DEF_place = $(FLOW_RESULTS)/4_3_placed.def
+NETLIST_cts = $(FLOW_RESULTS)/5_cts.v
+DEF_cts = $(FLOW_RESULTS)/5_cts.def
+NETLIST_route = $(FLOW_RESULTS)/6_route.v
+DEF_route = $(FLOW_RESULTS)/6_route.def
+ROUTE_DRC_REPORT = $(FLOW_RESULTS)/6_route_drc.rpt
+NETLIST_final = $(FLOW_RESULTS)/final.v
+FINAL_DEF = $(FLOW_RESULTS)/final.def
+FINAL_GDS = $(FLOW_RESULTS)/final.gds
 
 # Runs one stage script and shows the end of its log if it fails.
 define pnr-stage
 $(FLOW_ENV) $(PNR_RUN) flow/scripts/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-report
+.PHONY: synth floorplan place place-report cts cts-report route route-report gds
 
 $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(SYNTH_DIR):
 	mkdir -p $@
@@ -71,6 +81,53 @@ place-report: $(FLOW_RESULTS)/4_3_placed.odb | $(FLOW_REPORTS) $(FLOW_LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DEF_place) PICTURE_PNG=$(abspath $(FLOW_REPORTS))/4_placed.png \
 		$(OPENROAD) -no_splash -exit flow/scripts/picture.tcl > $(FLOW_LOGS)/4_picture.log 2>&1
 	$(PYTHON) scripts/vt_share.py $(NETLIST_place) | tee $(FLOW_REPORTS)/4_placed/vt_share.txt
+
+# CLOCK TREE
+cts: $(FLOW_RESULTS)/5_cts.odb
+
+$(FLOW_RESULTS)/5_cts.odb: $(FLOW_RESULTS)/4_3_placed.odb flow/scripts/cts.tcl $(FLOW_COMMON)
+	$(call pnr-stage,cts,5_cts)
+
+# Clock arrivals by group of port registers, worst paths and hold at FF.
+cts-report: $(FLOW_RESULTS)/5_cts.odb | $(FLOW_REPORTS) $(FLOW_LOGS)
+	REPORT_STAGE=5_cts $(call pnr-stage,report,5_report)
+	$(PYTHON) scripts/vt_share.py $(NETLIST_cts) | tee $(FLOW_REPORTS)/5_cts/vt_share.txt
+
+# ROUTING
+route: $(FLOW_RESULTS)/6_route.odb
+
+$(FLOW_RESULTS)/6_1_route.odb: $(FLOW_RESULTS)/5_cts.odb flow/scripts/route.tcl $(FLOW_COMMON)
+	$(call pnr-stage,route,6_1_route)
+
+# Hold in shift mode first, then the functional repair on extracted wires.
+$(FLOW_RESULTS)/6_2_shift.odb: $(FLOW_RESULTS)/6_1_route.odb flow/scripts/shift_repair.tcl $(SHIFT_SDC) $(FLOW_COMMON)
+	$(call pnr-stage,shift_repair,6_2_shift)
+
+$(FLOW_RESULTS)/6_route.odb: $(FLOW_RESULTS)/6_2_shift.odb flow/scripts/route_repair.tcl $(FLOW_COMMON)
+	$(call pnr-stage,route_repair,6_route)
+
+# The same reports on extracted wires.
+route-report: $(FLOW_RESULTS)/6_route.odb | $(FLOW_REPORTS) $(FLOW_LOGS)
+	REPORT_STAGE=6_route $(call pnr-stage,report,6_report)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DEF_route) PICTURE_PNG=$(abspath $(FLOW_REPORTS))/6_routed.png \
+		$(OPENROAD) -no_splash -exit flow/scripts/picture.tcl > $(FLOW_LOGS)/6_picture.log 2>&1
+	$(PYTHON) scripts/vt_share.py $(NETLIST_route) | tee $(FLOW_REPORTS)/6_route/vt_share.txt
+
+# FILL AND GDS
+# Fill goes in after routing. The layout merge runs in the open layout viewer, from the list of platform
+# files that the finish stage writes.
+KLAYOUT ?= klayout
+
+gds: $(FINAL_GDS)
+
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/6_route.odb flow/scripts/finish.tcl $(FLOW_COMMON)
+	$(call pnr-stage,finish,7_finish)
+
+$(FINAL_DEF): $(FLOW_RESULTS)/final.odb
+
+$(FINAL_GDS): $(FLOW_RESULTS)/final.odb flow/scripts/gds.py
+	GDS_RESULTS=$(FLOW_RESULTS) $(KLAYOUT) -zz -r flow/scripts/gds.py > $(FLOW_LOGS)/7_gds.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/7_gds.log; exit 1; }
 
 # OWN CHECKS
 # The floorplan check reads the DEF named by FLOORPLAN_DEF, and the synthesized netlist for the starting

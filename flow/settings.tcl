@@ -23,7 +23,10 @@ foreach corner {SS TT FF} {
     lappend libs($corner) $platform_dir/lib/NLDM/fakeram7_256x256.lib
 }
 set rc_file $platform_dir/setRC.tcl
+set extraction_rules $platform_dir/rcx_patterns.rules
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
+set layout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt $vts { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
 
 # SYNTHESIS
 # DFFHQx4 has Q but no scan twin, and scan flops and gates are put in by the flow or the RTL only.
@@ -81,6 +84,21 @@ set scan_flop_pattern {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$}
 set scan_flop_target {SDFHx\1_ASAP7_75t_\2}
 set scan_skip {u_core_reset_sync u_ring_reset_sync}
 
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_max_skew 30                 ;# ps, within the port registers' 5% of the period
+set sram_clock_lead 100             ;# ps, SRAM clock pins ahead of the lane registers
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_feed_reach 150             ;# um from a bank's clock pins to the tree nets tried as its feed
+set sram_feed_trials 6
+set hold_margin 5                   ;# ps at FF, before extraction
+set routed_hold_margin 2            ;# ps, on extracted wires
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# FINISH
+# Each threshold has its own fill, so that the implant layers of a row stay continuous.
+set fill_cells [concat {*}[lmap vt $vts { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

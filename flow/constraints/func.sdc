@@ -83,9 +83,23 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]    ;# rin
 set_false_path -hold -from [get_ports ring_rst_n]    ;# asynchronous assertion
 
 # CLOCK CROSSINGS
-# Configuration and status cross by a request and acknowledge through two-flop synchronizers, with held data
-# behind them, so each crossing is bounded to one period of the capturing clock.
-set_max_delay -ignore_clock_latency 666.7 -from [get_clocks ring_clk] -to [get_clocks core_clk]    ;# request and configuration
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]    ;# asynchronous clocks
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks ring_clk]    ;# acknowledge and status
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]    ;# asynchronous clocks
+# A synchronizer's first stage samples a level from the other clock, so the path into it is bounded to one
+# period of its own clock instead of timed.
+set ring_to_core_syncs [get_pins {u_cfg_cdc.u_cfg_req_sync.meta*/D u_cfg_cdc.u_status_ack_sync.meta*/D}]
+set core_to_ring_syncs [get_pins {u_cfg_cdc.u_cfg_ack_sync.meta*/D u_cfg_cdc.u_status_req_sync.meta*/D}]
+set_max_delay -ignore_clock_latency 666.7 -from [get_clocks ring_clk] -to $ring_to_core_syncs    ;# request and acknowledge
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_syncs    ;# asynchronous clocks
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to $core_to_ring_syncs    ;# request and acknowledge
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring_syncs    ;# asynchronous clocks
+
+# The holding registers change only while request and acknowledge are both low, and the far side copies them
+# at least two of its own cycles after it first samples the request, so one period of the capturing clock
+# bounds each copy.
+set cfg_hold [get_cells {u_cfg_cdc.cfg_hold*}]
+set cfg_staged [get_pins {u_cfg_cdc.staged*/D}]
+set status_snapshot [get_cells {u_cfg_cdc.snapshot*}]
+set status_copy [get_pins {u_ring_node.status_*/D}]
+set_max_delay -ignore_clock_latency 666.7 -from $cfg_hold -to $cfg_staged    ;# configuration copy
+set_false_path -hold -from $cfg_hold -to $cfg_staged    ;# asynchronous clocks
+set_max_delay -ignore_clock_latency 10000 -from $status_snapshot -to $status_copy    ;# status copy
+set_false_path -hold -from $status_snapshot -to $status_copy    ;# asynchronous clocks

@@ -46,8 +46,20 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 
 # CLOCK CROSSINGS
 # The clocks stay asynchronous in shift mode and no chain crosses between them, so the functional crossings
-# keep their bound of one period.
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks core_clk]    ;# request and configuration
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]    ;# asynchronous clocks
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks ring_clk]    ;# acknowledge and status
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]    ;# asynchronous clocks
+# keep a bound of one period.
+set ring_to_core_syncs [get_pins {u_cfg_cdc.u_cfg_req_sync.meta*/D u_cfg_cdc.u_status_ack_sync.meta*/D}]
+set core_to_ring_syncs [get_pins {u_cfg_cdc.u_cfg_ack_sync.meta*/D u_cfg_cdc.u_status_req_sync.meta*/D}]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to $ring_to_core_syncs    ;# request and acknowledge
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_syncs    ;# asynchronous clocks
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to $core_to_ring_syncs    ;# request and acknowledge
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring_syncs    ;# asynchronous clocks
+
+# The holding registers are copied by the far side only after it has sampled the request, as in functional mode.
+set cfg_hold [get_cells {u_cfg_cdc.cfg_hold*}]
+set cfg_staged [get_pins {u_cfg_cdc.staged*/D}]
+set status_snapshot [get_cells {u_cfg_cdc.snapshot*}]
+set status_copy [get_pins {u_ring_node.status_*/D}]
+set_max_delay -ignore_clock_latency 10000 -from $cfg_hold -to $cfg_staged    ;# configuration copy, one period
+set_false_path -hold -from $cfg_hold -to $cfg_staged    ;# held while the copy is taken
+set_max_delay -ignore_clock_latency 10000 -from $status_snapshot -to $status_copy    ;# status copy, one period
+set_false_path -hold -from $status_snapshot -to $status_copy    ;# held while the copy is taken

@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {![regexp {^(TAPCELL|FILLER)} [$master getName]]} {
         lappend cells $inst
     }
 }

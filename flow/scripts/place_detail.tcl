@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design_with_scan 0
 repair_timing -setup
 keep_slvt_budget $slvt_share_layout
 

@@ -10,7 +10,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 40 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 > $reports/setup_paths.txt
 report_checks -path_delay max -group_path_count 2000 -format end -digits 1 > $reports/setup_ends.txt
-report_wns -digits 1 > $reports/summary.txt
+report_worst_slack -max -digits 1 > $reports/summary.txt
+report_wns -digits 1 >> $reports/summary.txt
 report_tns -digits 1 >> $reports/summary.txt
 report_worst_slack -min -digits 1 >> $reports/summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt

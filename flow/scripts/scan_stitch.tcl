@@ -71,7 +71,7 @@ foreach clock {core_clk ring_clk} {
     foreach flop $flops($clock) { dict set clock_of [lindex $flop 0] $clock }
 }
 
-# A synchronizer's first stage loads a flop of the other clock, and must not drive a scan output.
+# A flop that samples the other clock, such as a synchronizer's first stage, must not drive a scan output.
 set first_stages {}
 dict for {inst clock} $clock_of {
     set from [source_flop [[$inst findITerm D] getNet]]
@@ -177,6 +177,6 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan: chain lengths $lengths"
-puts "scan: [dict size $first_stages] synchronizer first stages kept off the chain ends"
+puts "scan: [dict size $first_stages] flops that sample the other clock kept off the chain ends"
 
 save_stage 4_2_stitched

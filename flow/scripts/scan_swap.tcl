@@ -1,6 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-load_stage 2_floorplan
+# No constraints are read here, since the timer would lose the exceptions of every flop that is rebuilt.
+read_libraries SS
+read_db $results/2_floorplan.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 

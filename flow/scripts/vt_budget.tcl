@@ -15,20 +15,25 @@ proc keep_slvt_budget {share} {
         [llength $slvt] [llength $logic] [expr {100.0 * [llength $slvt] / [llength $logic]}] [expr {max(0, $excess)}]]
     if {$excess <= 0} return
 
+    # Cells of the clock network keep their threshold, since the tree was balanced with it, and so do cells
+    # without a finite slack.
     set ranked {}
     foreach inst $slvt {
-        set slack 1e30
+        set slack ""
         foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+            if {[llength [get_property $pin clocks]]} { set slack ""; break }
             set pin_slack [get_property $pin slack_max]
-            if {$pin_slack ne "" && $pin_slack ne "INF" && $pin_slack < $slack} { set slack $pin_slack }
+            if {[string is double -strict $pin_slack] && abs($pin_slack) < 1e6 && ($slack eq "" || $pin_slack < $slack)} {
+                set slack $pin_slack
+            }
         }
-        lappend ranked [list $inst $slack]
+        if {$slack ne ""} { lappend ranked [list $inst $slack] }
     }
     set swapped 0
     foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$excess - 1}]] {
         lassign $entry inst slack
         set master [get_property $inst ref_name]
-        replace_cell $inst [get_lib_cells [regsub {_SL$} $master _L]]
+        replace_cell $inst [lindex [get_lib_cells */[regsub {_SL$} $master _L]] 0]
         incr swapped
     }
     puts "vt_budget: $swapped SLVT cells back to LVT"

@@ -1,0 +1,41 @@
+Runs
+====
+
+One line for each run of the flow that decided something. Worst is the
+worst setup slack at SS in ps, TNS in ps, and hold the worst hold slack in
+ps (at SS on ideal clocks before the tree, at FF after it). Overflow is that
+of the global route at the end of its passes, and DRC the detailed router's
+count. Area is the cell area with the macros, in um2. Cells include the
+macros but not taps or fill. Placed and clock tree figures rest on
+placement estimates of the wires, routed ones on extraction. Every figure
+that depends on the SRAM timing is an estimate, because the macro has a
+typical view only.
+
+=================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
+run                stage reached       worst   TNS      hold   overflow  DRC   area    cells    record
+=================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
+trial, ENGINES=1   synthesis           n/a     n/a      n/a    n/a       n/a   58,853  96,806   trial_synthesis.rst
+trial, ENGINES=2   synthesis           n/a     n/a      n/a    n/a       n/a   59,537  101,591  trial_synthesis.rst
+trial, ENGINES=3   synthesis           n/a     n/a      n/a    n/a       n/a   60,303  108,814  trial_synthesis.rst
+place-1            detailed placement  -18.5   -148.8   9.8    0         n/a   62,865  112,329  place_1.rst
+early-1            sign-off, early     n/a     n/a      n/a    n/a       n/a   n/a     n/a      early_1.rst
+cts-1              clock tree          9.3     0.0      5.1    n/a       n/a   n/a     n/a      cts_1.rst
+place-2            detailed placement  15.4    0.0      13.9   0         n/a   62,981  114,158  place_1.rst
+early-2            sign-off, early     n/a     n/a      n/a    n/a       n/a   n/a     n/a      early_1.rst
+cts-2              clock tree          10.8    0.0      6.9    n/a       n/a   63,766  121,653  cts_1.rst
+route-1            GDS                 16.0    0.0      7.4    0         0     64,340  126,894  route_1.rst
+place-3            detailed placement  2.6     0.0      10.8   0         n/a   62,823  111,361  route_2.rst
+cts-3              clock tree          11.2    0.0      5.5    n/a       n/a   63,477  117,134  route_2.rst
+route-2            GDS                 8.6     0.0      8.0    0         0     63,998  122,951  route_2.rst
+early-3            sign-off, early     n/a     n/a      n/a    n/a       n/a   n/a     n/a      route_2.rst
+=================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
+
+``place-1`` ran on the RTL before the last changes to the FFT, output and
+result units, and ``cts-1`` while they were made. ``cts-1`` stopped in its
+report before saving its database, so its figures are those of the repair.
+``early-1`` failed on the reasons of four exceptions, and ``early-2``
+passed every check that an early run makes. ``route-1`` passed sign-off's
+functional slack but failed its shift-mode hold and removal and the slew of
+the scan enable. ``route-2`` passed every item of sign-off's slack, clocks
+and electrical checks, with 15.2 ps of setup and 7.9 ps of hold slack by
+its own extraction.
