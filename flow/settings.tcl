@@ -69,6 +69,7 @@ set m8_pitch 21.6
 set m9_width 1.6
 set m9_spacing 1.2
 set m9_pitch 43.2
+set m7_landing_pitch 0.32           ;# one V6 and V7 stack every five M7 tracks along an M6 and M8 pair
 set gather_reach 37.0               ;# the read pins lie this far from the middle channel
 
 # PLACEMENT

@@ -28,6 +28,7 @@ place-3            detailed placement  2.6     0.0      10.8   0         n/a   6
 cts-3              clock tree          11.2    0.0      5.5    n/a       n/a   63,477  117,134  route_2.rst
 route-2            GDS                 8.6     0.0      8.0    0         0     63,998  122,951  route_2.rst
 early-3            sign-off, early     n/a     n/a      n/a    n/a       n/a   n/a     n/a      route_2.rst
+route-3            GDS                 6.5     0.0      8.7    0         0     64,042  123,814  drc_1.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -39,3 +40,6 @@ functional slack but failed its shift-mode hold and removal and the slew of
 the scan enable. ``route-2`` passed every item of sign-off's slack, clocks
 and electrical checks, with 15.2 ps of setup and 7.9 ps of hold slack by
 its own extraction.
+
+``route-3`` is ``route-2`` with the M6 to M8 connection of the grid split
+into single cut stacks, so that no M7 landing is wider than 0.64 um.

@@ -250,8 +250,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Stacked V6 and V7 cuts at the default pitch break the cut spacing rule, so they are spread out.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+# M6 and M8 run parallel, so one via array over their overlap would leave an M7 landing as long as the
+# strap, where M7 may be 0.64 um wide at most. The cuts are split into single V6 and V7 stacks instead. The
+# wide V6 cut of the power rule is kept out, because its landing is too short for M7 and its cuts too close.
+add_pdn_connect -grid core -layers {M6 M8} -split_cuts [list M7 $m7_landing_pitch] -dont_use_vias {M7_M6widePWR.*}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name macros -macro -cells fakeram7_256x256 -voltage_domains CORE \
