@@ -139,7 +139,18 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 source $rc_file
-estimate_parasitics -placement
+
+# A routed stage is timed on wires extracted here; placement estimates of routed
+# clock wires read far too pessimistic. The timer takes the extraction only
+# once it has been written and read back as SPEF.
+if {$stage eq "route"} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    set spef $::env(GATE_OUT)/$mode-$corner.spef
+    write_spef $spef
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 if {$corner eq "SS"} {
     set check setup
