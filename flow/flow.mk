@@ -133,3 +133,9 @@ $(FINAL_GDS): $(FLOW_RESULTS)/final.odb flow/scripts/gds.py
 # The floorplan check reads the DEF named by FLOORPLAN_DEF, and the synthesized netlist for the starting
 # utilization. It exits 1 on any failed item and on any error of its own.
 CHECK_FLOORPLAN_RUN ?= CHECK_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
+
+# README PICTURE
+# doc/layout.png is committed; this rule redraws it from the final layout.
+doc/layout.png: $(FINAL_DEF) flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_DENSITY=false PICTURE_RESOLUTION=0.6 \
+		$(OPENROAD) -no_splash -exit flow/scripts/picture.tcl > $(FLOW_LOGS)/doc_picture.log 2>&1
