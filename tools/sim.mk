@@ -1,9 +1,11 @@
 # SIMULATOR
 # Poppy runs the four-state simulations. Kit cells instantiated in the RTL come
 # from the platform's cell models, read as a library so that only used cells load.
-SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 SIM_SEED ?= 1
-SIM = poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED) -v $(SIM_CELLS)
+SIM = poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED) $(addprefix -v ,$(SIM_CELLS))
 
 # LINT
 # Verilator builds the bench for sign-off, so the RTL is linted there too. The
