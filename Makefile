@@ -80,7 +80,7 @@ xprop:
 lint:
 	@mkdir -p $(BUILD)/lint
 	@echo "$$LINT_WAIVERS" > $(BUILD)/lint/waivers.vlt
-	$(LINT) $(BUILD)/lint/waivers.vlt -v $(SIM_CELLS) $(SIM_SOURCES) --top-module $(TOP)
+	$(LINT) $(BUILD)/lint/waivers.vlt $(addprefix -v ,$(SIM_CELLS)) $(SIM_SOURCES) --top-module $(TOP)
 
 # SIGN-OFF, EARLY
 EARLY_INPUT ?= $(DEF_place)

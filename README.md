@@ -18,9 +18,10 @@ and the review findings in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 Not signed off. The figures below come from a whole sign-off run
-(`so-full1`) on the first routed layout, made from commit 5b141d5's flow
-with the bench and RTL of commit 4ac21ce, and from later partial runs named in
-the table. Closed in that run: lock, design, bench, coverage, size,
+(`so-full1`) on the first routed layout, ``route-1`` in [runs/](runs/), built
+from the RTL of commit 892ee6f before the flow scripts were committed in
+2910e79, and from later runs named in the table. The four-state check and
+the equivalence of the routed netlist with the RTL pass on commit 32a7c82. Closed in that run: lock, design, bench, coverage, size,
 structure, equiv, rtl, placement, macros, grid, routing, antenna, power, ir,
 lvs, corners, parasitics, clocks, sdc, constrained and exceptions. Open, with
 their reasons in `signoff/pending`: gatesim, crossings, drc, slack and
