@@ -35,7 +35,7 @@ set slvt_share_max 0.25
 set slvt_share_layout 0.24          ;# repair keeps a point in hand below the limit
 
 # FLOORPLAN
-set die_size {}                     ;# width and height in um once the outline is frozen, else derived
+set die_size {461.16 230.58}        ;# um, frozen with the RTL; empty derives it from the synthesized area
 set start_utilization 0.56
 set aspect_ratio 2.0                ;# width over height
 set core_margin_x 1.08
