@@ -148,6 +148,11 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
+# BUMP SOURCES
+# The power sources that sign-off reads are generated from the bump array, and committed.
+signoff/bumps.toml: scripts/bump_sources.py
+	$(PYTHON) $< > $@
+
 # SIGN-OFF
 # From a clean build to GDS, then the whole sign-off run and the own checks. Only
 # SIGNOFF PASS with every own check passing is a sign-off.

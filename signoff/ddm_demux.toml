@@ -1,4 +1,4 @@
-include = "signoff/ddm_demux.limits.toml"
+include = ["signoff/ddm_demux.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [vars]
