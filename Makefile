@@ -140,6 +140,32 @@ DEF_final = $(FINAL_DEF)
 slvt-share: $(FINAL_NETLIST)
 	$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST)
 
+# SCAN SHIFT
+# Every chain is traced in the stage's netlist and then shifted in the simulator.
+# scan-shift-bad runs the same check on a copy with one fault put in (swap: two
+# scan inputs of one chain exchanged, gate: a clock gate's test enable tied low),
+# so it must end in SCAN-SHIFT FAIL and exit with an error.
+SCAN_SHIFT_STAGE ?= final
+SCAN_SHIFT_NETLIST = $(BUILD)/equiv-netlist/$(SCAN_SHIFT_STAGE).v
+SCAN_SHIFT_FAULT ?= swap
+SCAN_SHIFT_TIMEOUT ?= 900
+
+# Arguments: the output folder and any further options of the script.
+define scan-shift-recipe
+@$(MAKE) --no-print-directory $(SCAN_SHIFT_NETLIST) \
+	|| { echo "scan-shift: FAIL no netlist of stage $(SCAN_SHIFT_STAGE)"; echo "SCAN-SHIFT FAIL"; exit 1; }
+@$(PYTHON) scripts/scan_shift.py $(SCAN_SHIFT_NETLIST) --out $(1) $(2) --cells $(SIM_CELLS) --models $(MACRO_MODELS) \
+	--sim "$(SIM) --top scan_shift_tb" --timeout $(SCAN_SHIFT_TIMEOUT)
+endef
+
+.PHONY: scan-shift scan-shift-bad
+
+scan-shift:
+	$(call scan-shift-recipe,$(BUILD)/scan-shift/$(SCAN_SHIFT_STAGE))
+
+scan-shift-bad:
+	$(call scan-shift-recipe,$(BUILD)/scan-shift/$(SCAN_SHIFT_STAGE)-$(SCAN_SHIFT_FAULT),--fault $(SCAN_SHIFT_FAULT))
+
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
