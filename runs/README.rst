@@ -29,6 +29,8 @@ cts-3              clock tree          11.2    0.0      5.5    n/a       n/a   6
 route-2            GDS                 8.6     0.0      8.0    0         0     63,998  122,951  route_2.rst
 early-3            sign-off, early     n/a     n/a      n/a    n/a       n/a   n/a     n/a      route_2.rst
 route-3            GDS                 6.5     0.0      8.7    0         0     64,042  123,814  drc_1.rst
+so-full1           sign-off, whole     -4.3    -214.6   7.0    n/a       22    n/a     95,207   signoff_1.rst
+route-5            GDS                 10.6    0.0      9.3    0         0     64,165  124,699  signoff_2.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -43,3 +45,12 @@ its own extraction.
 
 ``route-3`` is ``route-2`` with the M6 to M8 connection of the grid split
 into single cut stacks, so that no M7 landing is wider than 0.64 um.
+
+``so-full1`` judged ``route-1``; its DRC count is of the sign-off rule deck,
+its cells those of the synthesized netlist. ``route-4`` was built from the
+frozen RTL (commit aa90570) with the outline still derived, and was left
+unjudged once the outline was typed into the settings, since its placement
+differs from what the typed numbers give. ``route-5`` is built from commit
+8660b68 with the outline fixed; a second build of it to placement repeated
+every file exactly at eight threads. It is the layout of the second whole
+sign-off run, ``so-full2``.
