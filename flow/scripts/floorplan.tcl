@@ -212,8 +212,8 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
 
-# M6 runs at the dense pitch outside the gather band and at a quarter of it inside, on one phase, so the M8
-# pairs sit over every fourth dense pair and over every sparse one.
+# M6 runs at the dense pitch outside the gather band and at a third of it inside, on one phase, so the M8
+# pairs sit over every third dense pair and over every sparse one.
 set gather_low [expr {$row_y(south) + $macro_height - $gather_reach}]
 set gather_high [expr {$row_y(north) + $gather_reach}]
 set core_bottom $core_margin_y
