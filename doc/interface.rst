@@ -89,23 +89,23 @@ I low and Q high, as on the input.
 
 Header, beat 0 (bits not listed are 0):
 
-==========  ===================  ==========================================================
-bits        field                meaning
-==========  ===================  ==========================================================
-[10:0]      ``doppler``          unwrapped Doppler bin ``256 f + d``, two's complement
-[15:11]     (sign)               copies of bit 10
-[18:16]     ``range``            range bin of the candidate
-[29:24]     ``tile``             tile number
-[47:32]     ``tag``              tag of the candidate
-[50:48]     ``hypothesis``       winning hypothesis ``h*`` (fold ``h* - 3``)
-[54:52]     ``beam``             winning beam
-[58:56]     ``rotation``         band rotation ``s``
-[71:64]     ``d``                Doppler bin before unwrapping, ``32 s + bin``
-[115:96]    ``peak``             peak magnitude of the winner
-[128]       ``rotation_tie``     another rotation had the same least empty-pair energy
-[129]       ``hypothesis_tie``   another hypothesis had the same peak
-[160+32h+19 : 160+32h]           peak of hypothesis ``h``, ``h = 0..5``
-==========  ===================  ==========================================================
+======================  ==================  =====================================================
+bits                    field               meaning
+======================  ==================  =====================================================
+[10:0]                  ``doppler``         unwrapped Doppler bin ``256 f + d``, two's complement
+[15:11]                 (sign)              copies of bit 10
+[18:16]                 ``range``           range bin of the candidate
+[29:24]                 ``tile``            tile number
+[47:32]                 ``tag``             tag of the candidate
+[50:48]                 ``hypothesis``      winning hypothesis ``h*`` (fold ``h* - 3``)
+[54:52]                 ``beam``            winning beam
+[58:56]                 ``rotation``        band rotation ``s``
+[71:64]                 ``d``               Doppler bin before unwrapping, ``32 s + bin``
+[115:96]                ``peak``            peak magnitude of the winner
+[128]                   ``rotation_tie``    another rotation had the same least empty-pair energy
+[129]                   ``hypothesis_tie``  another hypothesis had the same peak
+[160+32h+19 : 160+32h]                      peak of hypothesis ``h``, ``h = 0..5``
+======================  ==================  =====================================================
 
 Register ring
 -------------

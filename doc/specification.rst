@@ -21,6 +21,11 @@ one engine, 102,524 at two and 107,190 at three (16 macros included), against
 a planned 86,000, and the rule is to take the count nearest the plan. At one
 engine the interval is 288 cycles and the latency limit 360.
 
+The RTL is frozen as of commit aa90570, with the die outline of 461.16 x
+230.58 um that its synthesis gave. A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, and the commit that
+makes it names that reason.
+
 Function
 --------
 
@@ -99,14 +104,14 @@ ten bits ``p = phase[15:6]`` address a quarter-wave table in logic,
 ``T[i] = min(8191, round(8192 sin(2 pi i / 1024)))`` for ``i = 0..256``
 (``T[256] = 8191``). With ``q = p[7:0]``:
 
-====================  ============  ============
-``p[9:8]``            cos           sin
-====================  ============  ============
-0                     ``T[256-q]``  ``T[q]``
-1                     ``-T[q]``     ``T[256-q]``
-2                     ``-T[256-q]`` ``-T[q]``
-3                     ``T[q]``      ``-T[256-q]``
-====================  ============  ============
+==========  ===============  ===============
+``p[9:8]``  cos              sin
+==========  ===============  ===============
+0           ``T[256-q]``     ``T[q]``
+1           ``-T[q]``        ``T[256-q]``
+2           ``-T[256-q]``    ``-T[q]``
+3           ``T[q]``         ``-T[256-q]``
+==========  ===============  ===============
 
 ``P(phase) = (cos, sin)`` is a Q1.13 complex of 14-bit components, within
 ``+-8191``, so its conjugate ``(cos, -sin)`` never overflows.
@@ -333,10 +338,10 @@ timing and SRAM power) is an estimate.
 Floorplan, power grid and scan
 ------------------------------
 
-These are derived in the physical design notes of the flow and fixed at RTL
-freeze: a 2:1 die at 56% starting utilization, the banks in two rows with the
-read pins facing a middle channel, the rotation and the lane registers in a
-centre column, the three wide interfaces on the south edge in the order cube,
-candidates, results, and the ring, clocks and scan pins north. Scan has 20
-chains of at most 1,500 flops, chain 0 on ``ring_clk`` and chains 1 to 19 on
-``core_clk``.
+These are derived in the physical design note (*Mayhaw-DDM physical design*)
+and fixed at RTL freeze: a 2:1 die at 56% starting utilization, the banks in
+two rows with the read pins facing a middle channel, the rotation and the lane
+registers in a centre column, the three wide interfaces on the south edge in
+the order cube, candidates, results, and the ring, clocks and scan pins north.
+Scan has 20 chains of at most 1,500 flops, chain 0 on ``ring_clk`` and chains
+1 to 19 on ``core_clk``.

@@ -1,0 +1,420 @@
+Mayhaw-DDM physical design
+==========================
+
+``ddm_demux`` is hardened as one flat level on ASAP7, in a die of 461.16 x
+230.58 um. The sixteen ``fakeram7_256x256`` macros stand in two rows of four
+banks, split by a 100 um centre column that holds the band rotation and the
+lane registers. The three wide interfaces enter on the south edge and the
+ring, clocks and scan pins on the north edge. The function and the reasons
+for this arrangement are in the *Mayhaw-DDM specification*.
+
+This note derives the sizes and margins from the flow's settings
+(``flow/settings.tcl``) and scripts (``flow/scripts``), and measured figures
+name their run (``runs/``). The current layout is ``route-5``, which the
+sign-off run ``so-full2`` judges, and its routed figures come from the flow's
+own extraction. Every figure that rests on the SRAM timing or power is an
+estimate, because the macro has a typical view only.
+
+Outline
+-------
+
+The die is a 2:1 rectangle at 56% starting utilization of the synthesized
+cells and macros. It was fixed at RTL freeze and now stands in ``die_size``.
+With ``die_size`` empty, ``floorplan.tcl`` derives the outline itself:
+
+* The height is sqrt((cells + macros) / ``start_utilization`` /
+  ``aspect_ratio``), rounded to an even number of rows.
+* The width is ``aspect_ratio`` times the height, rounded to whole sites.
+
+The synthesized netlist of the current layout gives the frozen outline
+again:
+
+==============================  ==========================================
+item                            value
+==============================  ==========================================
+standard cells, synthesized     14,886 um2
+macros, 16 x 33.25 x 84 um      44,688 um2
+(cells + macros) / 0.56         106,382 um2
+height                          230.63, rounded to 230.58 um (854 rows)
+width                           461.16 um (8,540 sites of 0.054 um)
+die area                        106,334 um2
+starting utilization            0.560
+==============================  ==========================================
+
+Rows are 0.27 um high. The core lies 1.08 um (20 sites) inside the die on
+the east and west and 2.16 um (8 rows) on the north and south, which gives
+459.00 x 226.26 um (103,853 um2) with 838 rows of 8,500 sites. After scan, the
+clock trees and repair, the cells and macros fill 61.9% of the core in the
+routed layout.
+
+Macros
+------
+
+Banks 0, 1, 4 and 5 form the north row and banks 2, 3, 6 and 7 the south row,
+two banks on each side of the centre column. Each bank is an A macro and a B
+macro with a 14 um channel (``bank_channel``) between them, which holds the
+read combine between facing pins, the energy unit and the local address and
+write-enable drivers. ``floorplan.tcl`` places them as follows:
+
+* A bank is 2 x 33.25 + 14 = 80.5 um wide, with B 47.25 um (875 sites) east
+  of A.
+* The centre column is the smaller of ``centre_column`` (100 um) and the core
+  width less four banks and four sites (136.8 um). Bank 1 ends at its west
+  edge and bank 4 starts at its east edge, both rounded outward to sites.
+* Banks 0 and 2 start at the core's west edge, and banks 5 and 7 end one site
+  short of its east edge.
+* The south band is the whole number of rows in half of what the two rows and
+  the 14 um middle channel leave of the height, 89 rows (24.03 um). The north
+  row starts on the first row boundary 84 + 14 um above the south row.
+
+================  =========  =========  =========  =========
+macro west edge   bank 0, 2  bank 1, 3  bank 4, 6  bank 5, 7
+================  =========  =========  =========  =========
+A (um)            1.080      100.062    280.584    379.512
+B (um)            48.330     147.312    327.834    426.762
+================  =========  =========  =========  =========
+
+The rows land at y = 24.072 um (south) and 122.064 um (north), which leaves a
+middle channel of 13.99 um. The centre column is 100.02 um wide, and the gaps
+between the two banks of one side are 18.48 um (west) and 18.43 um (east).
+
+The macro has its pins on the M4 west edge. Each A macro is mirrored so that
+its pins face east into the bank channel, and each B macro keeps its pins to
+the west. The south row is also flipped about the horizontal axis, so the
+read-data pins of both rows lie next to the middle channel. The north row
+places A as MY and B as R0, the south row A as R180 and B as MX.
+
+The read pins lie within ``gather_reach`` (37 um) of the middle channel, so
+the gather runs in one band from y = 71.07 to 159.06 um, 88 um high. The
+write-data pins lie in the outer half of each row.
+
+Every macro has a halo of 1.08 um (``macro_halo``) for cells, taps and the
+grid. A gap east or north of a macro, against another macro or the core edge,
+that is narrower than ``tap_pair_gap`` (5 um) is blocked, because a cell
+there would have no tap within reach. The floorplan has two, the 0.068 um
+strips between the B macros of banks 5 and 7 and the east edge of the core.
+Taps stand every 25 um (``tap_distance``), 2,799 of them. The 9,356 row ends
+take the same tap cell and give the short rows of the bank channels a tap at
+each end.
+
+Pins
+----
+
+Every signal pin is on M5, 0.024 x 0.6 um, on the M5 track grid (0.048 um
+pitch, 0.012 um offset) and at least 4 um from the die corners.
+
+The south edge carries 814 pins, west to east, in the order of the cube
+fabric's ports, each bus with bit 0 to the west:
+
+=========================================  =====  ==================  =========
+group                                      pins   x (um)              step (um)
+=========================================  =====  ==================  =========
+cube, then candidates (data, control)      299    4.00 to 227.58      0.750
+results (control, then data)               515    229.58 to 457.16    0.443
+=========================================  =====  ==================  =========
+
+The control bits of the cube and the candidates follow their data, and those
+of the results lead theirs. The cube control pins lie near x = 202 um, the
+candidate control pins at 227 um and the result control pins at 230 um, all
+within the span of the centre column (180.6 to 280.6 um).
+
+On the north edge ``core_clk`` sits at the middle of the die (x = 230.58 um),
+with ``core_rst_n`` 0.5 um west of it and ``scan_en`` and ``scan_mode`` east
+of it. The register ring, ``ring_clk``, ``ring_rst_n`` and chain 0's scan
+pins form one group of 70 pins, 0.5 um apart, from x = 183.58 to 218.08 um.
+Each core chain's ``scan_in`` and ``scan_out`` sit 0.5 um apart over the
+middle of its strip, the die divided into 19 strips of 24.27 um. Pins that
+would fall within 1 um of the ring group or 3 um of the centre are moved clear
+of them, and the north pins keep at least four tracks (0.192 um) apart.
+
+Power grid
+----------
+
+The grid is generated with the floorplan. Sizes are in um, and VDD to VSS is
+measured centre to centre.
+
+============  ==========  ===========  ==========  ============================
+layer         width       VDD to VSS   pitch       where
+============  ==========  ===========  ==========  ============================
+M1, M2        0.018       0.27         0.54        rails along the cell rows
+M5            0.12        0.192        5.4         whole core, over the macros
+M6            0.288       2.8          7.2         outside the gather band
+M6            0.16        2.8          21.6        inside the gather band
+M8            1.6         2.8          21.6        whole core
+M9            1.6         2.8          43.2        whole core, 11 pairs
+============  ==========  ===========  ==========  ============================
+
+The macros block M1 to M4, and their supply pins are on M4. The M5 straps run
+over and between the macros, and the grid joins them to those pins.
+
+M6 is the only horizontal layer above the macros that signals can use, and
+the gather takes most of its tracks in the band (88 um, 1,375 tracks at
+0.064 um). Inside the band the M6 pairs therefore use the narrowest strap
+that takes an M5 via (0.16 um) at three times the dense pitch. Four sparse
+pairs lie in the band, 1.3 um of metal in all, where the dense pitch would
+put twelve pairs with 6.9 um. They keep the M5 leg from a macro's supply pin
+to the nearest M6 strap of its rail within half the sparse pitch, 10.8 um.
+Without M6 in the band they would run up to the 37 um of the gather reach,
+which alone takes about 16 mV (*Design review*, R11).
+
+M8 pairs run at 21.6 um, three times the dense M6 pitch, with the same
+2.8 um pair distance and on the same phase. Each M8 pair therefore lies over
+an M6 pair (every third dense pair and every sparse pair). Both layers are
+horizontal. A via array along their overlap would leave one M7 landing as
+long as the strap, where M7 may be 0.64 um wide at most (rule M7.W.2, 22
+markers in ``so-full1``). The M6 to M8 connection is therefore split into
+single V6 and V7 stacks, one every 0.32 um (five M7 tracks), each with a
+separate M7 landing. The wide V6 cut of the power rule is kept out, since its
+landing is too short for M7 and its cuts stand too close (``route-3``). M8
+joins M9 at a cut pitch of 0.114 um, and the pins of the grid are the M9
+straps.
+
+Bump array
+~~~~~~~~~~
+
+The grid is fed from a bump array above the block, which sign-off takes as
+its power sources (``signoff/bumps.toml``, generated by
+``scripts/bump_sources.py``):
+
+* Each rail has a bump every 43.2 um in both directions, the M9 pitch, with
+  a VDD and a VSS bump side by side over each M9 pair.
+* The 11 columns lie on the M9 straps at x = 5.88 + 43.2k um (VDD) and
+  3.08 + 43.2k um (VSS), and the 5 rows start at y = 28.8 um, 55 bumps a
+  rail.
+* A bump's 16 um pad joins its strap along 16 um and is given as a feed point
+  every 2 um of that length, nine points a bump and 495 a rail.
+
+Drop budget
+~~~~~~~~~~~
+
+Static drop may reach 3% of the 0.7 V supply, 21 mV on each rail, with each
+SRAM counted at the power of its view plus the 6 mW of ``macro_mw``.
+We divided it on the previous routed layout (``route-1``) with the power that
+sign-off found in ``so-full1`` (an estimate), 192 mW at the bench workload,
+of which 164 mW is SRAM (96 mW of it from ``macro_mw``, about 10 mW a macro).
+
+===========================================  ===========  ======  ======
+feed                                         points/rail  VDD mV  VDD %
+===========================================  ===========  ======  ======
+ideal, along every M9 strap                  11 straps    15.2    2.17
+square array, 16 um pads as whole contacts   55           18.3    2.61
+square array, nine points a pad (chosen)     495          18.8    2.69
+square array, three points a pad             165          20.7    2.96
+checkerboard, 16 um pads                     28           22.4    3.20
+checkerboard, single points                  28           35.3    5.05
+===========================================  ===========  ======  ======
+
+The ideal feed measures the grid below M9 (rails, M5 legs and the M6 and M8
+mesh), 15.2 mV. The bump array adds 3.1 to 3.6 mV for the M9 straps and the
+bumps, which leaves about 2.2 mV of the 21 mV with the array as sign-off gets
+it. VSS comes to 15.1 mV (2.15%) with the chosen array. The worst point is
+the same for every feed, a clock leaf buffer in the channel of bank 4 in the
+north-east quarter (x 315 um, y 178 um), in a short cell row beside a macro.
+
+The checkerboard put the bumps of each rail in alternate rows of the 43.2 um
+columns, 61 um apart on the diagonal, and missed the limit. Three points
+model a pad too coarsely, while nine come within 0.5 mV of the whole pad.
+
+Sign-off judges the drop of the final layout against the bump array in
+``so-full2``, and that figure is in the README and in ``runs/``. Current
+density in the grid is not judged.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the middle of the north edge and is built as one tree
+over the whole die, of SLVT buffers (BUFx4, BUFx8, BUFx12f and BUFx16f) under
+a BUFx16f root, with a skew bound of 30 ps (``cts_max_skew``). Before the tree
+is built each clock gate takes the SLVT version of its cell, so that gated
+and free branches scale alike from SS to FF (``cts-2``). Tree wire is
+estimated as M5, since the trunks run on M5 and above.
+
+The result pin registers are clocked through one clock gate that takes
+``res_tready`` at its enable. Placement fixes that gate beside the pin at
+(230.42, 2.70) um before the other cells are placed, and the tree builder
+balances its branch with the other port registers. ``ring_clk`` drives the
+ring node, the configuration registers and the ring half of the crossing.
+Every flop of the ring node lies within 28 um of the north edge, near the
+ring pins.
+
+Tree figures of the current layout (clock tree log, placement estimates, SS):
+
+============================  ================  ================
+figure                        ``core_clk``      ``ring_clk``
+============================  ================  ================
+sinks                         24,251            545
+buffers (leaf buffers)        1,215 (1,042)     44 (38)
+depth                         9 to 10           5
+latency (ps)                  276.1 to 298.0    122.6 to 129.3
+skew (ps)                     21.9              6.7
+largest slew at a register    37.9 ps           23.2 ps
+wire                          50,437 um         944 um
+============================  ================  ================
+
+The builder expects routing to add up to 22.1 ps to the ``core_clk`` skew.
+The timer, over all registers with derates and both edges, puts the
+``core_clk`` registers 66.6 ps apart. The clock gates are reached 159.7 ps
+(``core_clk``) and 74.5 ps (``ring_clk``) ahead of the last register, which
+reports count as skew.
+
+The port budgets count from the mean clock arrival of the registers, and a
+port register clocked late or early moves the budget of its port. We allow 5%
+of the period, 33 ps (0.05 x 666.7 ps), between any port register and that
+mean, and the 30 ps bound of the tree builder sits within it. Sign-off
+measured 19.9 ps in ``so-full1``.
+
+The constraints set no slew limit on clock paths (no
+``set_max_transition -clock_path`` in ``flow/constraints``), and no clock slew
+measurement of our own is needed. Sign-off's electrical check judges the slew
+of each pin against its Liberty limit, and sign-off also bounds the slew at
+the register clock pins (60 ps at TT, 31 ps in ``so-full1``).
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The macros' clock pins are taken off ``core_clk`` before the tree is built
+and hung on the register tree afterwards (``flow/scripts/cts.tcl``):
+
+* The target is the mean arrival of the lane registers less
+  ``sram_clock_lead`` (100 ps).
+* Each bank gets a ``sram_clock_buffer`` (BUFx12f, SLVT) beside its two clock
+  pins. It starts on the nearest ungated net of the ``core_clk`` tree, which
+  measures the delay of the buffer and the pins.
+* The tree nets within ``sram_feed_reach`` (150 um) are ranked by their
+  arrival, that delay and 0.3 ps a micron of wire. The best
+  ``sram_feed_trials`` (6) are tried and measured, and the closest to the
+  target is kept.
+
+The lane registers' mean arrival is 298.6 ps, and the stage reports each
+bank (placement estimates, SS):
+
+====  ==========  =========  ====  ==========  =========
+bank  clock (ps)  lead (ps)  bank  clock (ps)  lead (ps)
+====  ==========  =========  ====  ==========  =========
+0     246.4       52.2       4     206.1       92.5
+1     222.9       75.7       5     256.5       42.1
+2     220.2       78.4       6     198.7       99.9
+3     202.2       96.4       7     223.0       75.7
+====  ==========  =========  ====  ==========  =========
+
+No bank reaches the full 100 ps. Each keeps the best of its six trials, and
+banks 3, 4 and 6 come within 8 ps of the target while bank 5, at the
+north-east corner, leads by 42.1 ps. On extracted wires (flow report of the
+routed layout) the macros lead the lane registers' mean by 57.8 to 104.8 ps
+at SS and by 22.2 to 53.8 ps at FF.
+
+Gather path
+-----------
+
+Read 2 runs from the SRAM clock through the read combine, across the die and
+through the 8:1 rotation into the lane registers in one cycle. Its budget, as
+the design review restated it (*Design review*, R12), takes both clocks as
+arriving together. Beside it stands the worst gather path of the current
+layout, from the B macro of bank 0 (extracted wires, SS, 5% OCV, in ps,
+rounded):
+
+=============================================  ======  ========
+item                                           budget  measured
+=============================================  ======  ========
+period less setup uncertainty                  646.7   646.7
+SRAM clock to output, 10% derate (estimate)    -240    -239.8
+read combine (AO22 planned, AO32 placed)       -45     -36.8
+wire from the bank, buffered                   -110    -225.0
+8:1 AND-OR rotation                            -70     -105.2
+lane register setup (SDFH)                     -25     -20.4
+OCV on the data path (5%)                      -15     in delays
+lane register clock less SRAM clock, OCV       -20     +21.7
+credit for the common clock path               0       +9.6
+slack                                          ~120    50.7
+=============================================  ======  ========
+
+The wire from the west end of the die and the rotation take more than
+budgeted, and on ideal clocks the path had only 26 ps of slack in ``cts-2``.
+The lead of the SRAM clock is what keeps it in hand. Bank 0 leads the lane
+registers' mean by 70 ps, and with the late derate on the macro clock and the
+early one on the lane register clock 21.7 ps of it remain on this path.
+
+The select registers of the read combine are clocked with the other
+registers and get no lead. Their path into the lane registers is now the
+tightest of the gather, 38.1 ps (from bank 3). An early SRAM clock gives the
+macro inputs more hold margin and less setup time. Their worst hold slack is
+22.7 ps at FF and their worst setup slack 158.1 ps at SS.
+
+Scan
+----
+
+Scan has 20 chains of at most 1,500 flops. Chain 0 takes the ``ring_clk``
+flops and chains 1 to 19 the ``core_clk`` flops, so no chain changes clock.
+
+* After the floorplan, ``scan_swap.tcl`` rebuilds each flop as the ``SDFH``
+  flop of its drive and threshold and ties its scan enable to ``scan_en``.
+  The four flops of the two reset synchronizers stay off the chains
+  (``scan_skip``). In the current layout 24,792 flops were swapped.
+* After the first global placement, ``scan_stitch.tcl`` sorts the core flops
+  west to east and cuts them into 19 strips of equal count. Each chain runs
+  down the west half of its strip and back up the east half (or across, for a
+  strip wider than it is tall), so both of its ends lie near its pins on the
+  north edge. Chain 0 is stitched the same way over the ring flops. The
+  chains hold 543 flops (chain 0) and 1,276 or 1,277 (chains 1 to 19).
+* A flop that samples the other clock, such as a synchronizer's first stage,
+  never ends a chain. The stitcher found 217 of them.
+* The ASAP7 scan flop has only QN. Every stage inverts, and the shift test
+  allows for it.
+
+``scan_en`` reaches all scan flops and clock gates. Repair builds its buffer
+tree with the scan ports freed from the case analysis that holds them
+constant (maximum fanout 24), which kept all pins of that tree within the
+320 ps slew limit in ``route-2``. Hold from the scan inputs and removal at the
+reset synchronizers are repaired in shift mode on the routed design (see
+Routing).
+
+The scan shift check (``make scan-shift``) traces every chain in the final
+netlist and shifts it in the simulator. All 20 chains of ``route-5`` pass
+(``scan-1``).
+
+Threshold voltages
+------------------
+
+LVT and RVT are used freely. SLVT may be at most 25% of the standard cells
+(``slvt_share_max``), and the layout keeps a point in hand at 24%
+(``slvt_share_layout``). After each repair in placement, in the clock tree
+stage and on the global routes, the SLVT cells with the most setup slack go
+back to their LVT twins until the share is met. Clock network cells keep
+their threshold, because the tree was balanced with them. The two repairs on
+extracted wires do not apply the budget, and the count on the final netlist
+decides.
+
+``scripts/vt_share.py`` counts the thresholds of the final netlist, without
+taps and fill (``make slvt-share``). The current layout has 23.8% SLVT of
+124,699 cells.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 (``signal_layers``), the clock trees on M4 to
+M7 (``clock_layers``). M8 and M9 carry power only. The gather and write buses
+cross the macros on M5 to M7.
+
+* Global routing, a repair on the global routes (design rules, setup at SS,
+  hold at FF, SLVT budget) and detailed routing (``route.tcl``). In the current
+  layout the first global route overflowed on 7,126 edges, four extra passes
+  cleared it, and the detailed router ended with no violations.
+* Shift-mode repair (``shift_repair.tcl``). The earlier stages repair under
+  the functional constraints, where the scan inputs are held and the reset
+  pins have no hold check. This stage reads the shift constraints, repairs
+  hold and removal on extracted wires and routes the touched nets again.
+* Functional repair (``route_repair.tcl``), hold at FF and then setup at SS
+  on extracted wires, with the touched nets routed again.
+* Fill (``finish.tcl``) with the fill cells of each threshold, so that the
+  implant layers of a row stay continuous. Taps stay in place.
+
+The two repairs after routing are scripted stages on the routed database,
+which ``make`` rebuilds like any other stage. In the current layout they
+added 737 and 95 hold buffers, and each detailed route ended clean.
+
+Hierarchy
+---------
+
+The design is one flat level with no hardened partition. Flat timing across a
+hierarchy and the sharing of the IR-drop limit between levels therefore do
+not apply, and the 3% drop limit belongs to ``ddm_demux`` alone.
