@@ -132,8 +132,9 @@ equiv: $(EQUIV_NETLIST)
 	$(equiv-recipe)
 
 # OWN CHECKS
-# The checks that the sign-off command does not make.
-OWN_CHECKS ?= xprop check-floorplan slvt-share scan-shift
+# The checks that the sign-off command does not make, and the project's own
+# equivalence proof of the final netlist.
+OWN_CHECKS ?= xprop check-floorplan slvt-share scan-shift equiv
 FINAL_NETLIST = $(BUILD)/equiv-netlist/final.v
 DEF_final = $(FINAL_DEF)
 
