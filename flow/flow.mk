@@ -41,7 +41,7 @@ define pnr-stage
 $(FLOW_ENV) $(PNR_RUN) flow/scripts/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-report cts cts-report route route-report gds
+.PHONY: synth floorplan place place-report cts cts-report route route-report gds handoff
 
 $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(SYNTH_DIR):
 	mkdir -p $@
@@ -128,6 +128,43 @@ $(FINAL_DEF): $(FLOW_RESULTS)/final.odb
 $(FINAL_GDS): $(FLOW_RESULTS)/final.odb flow/scripts/gds.py
 	GDS_RESULTS=$(FLOW_RESULTS) $(KLAYOUT) -zz -r flow/scripts/gds.py > $(FLOW_LOGS)/7_gds.log 2>&1 \
 		|| { tail -n 30 $(FLOW_LOGS)/7_gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session with that corner alone, because with several corners
+# loaded every model takes the slow clock to output. The slow session also writes the abstract and netlists.
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_SDC = $(FLOW_RESULTS)/handoff_func.sdc
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/ddm_demux, .gds .lef .v _pg.v _SS.spef _FF.spef _SS.lib _TT.lib _FF.lib \
+	_func.sdc _shift.sdc)
+HANDOFF_INPUTS = $(FLOW_RESULTS)/final.odb flow/scripts/handoff.tcl $(HANDOFF_SDC) $(FLOW_COMMON)
+
+handoff: $(HANDOFF_VIEWS)
+	@cd $(HANDOFF_DIR) && for view in $(notdir $(HANDOFF_VIEWS)); do \
+		test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done && stat -c '%-24n %12s' $(notdir $(HANDOFF_VIEWS)) > manifest.txt && cat manifest.txt
+
+$(HANDOFF_DIR):
+	mkdir -p $@
+
+$(HANDOFF_DIR)/ddm_demux.gds: $(FINAL_GDS) | $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/ddm_demux_%.sdc: flow/constraints/%.sdc | $(HANDOFF_DIR)
+	cp $< $@
+
+# A copy without the input drivers, since the model would count the driver's delay into every arc.
+$(HANDOFF_SDC): $(FUNC_SDC) | $(FLOW_RESULTS)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(addprefix $(HANDOFF_DIR)/ddm_demux, _SS.lib _SS.spef .lef .v _pg.v) &: $(HANDOFF_INPUTS) | $(HANDOFF_DIR) $(FLOW_LOGS)
+	HANDOFF_CORNER=SS $(HANDOFF_ENV) $(call pnr-stage,handoff,8_handoff_SS)
+
+$(HANDOFF_DIR)/ddm_demux_TT.lib: $(HANDOFF_INPUTS) | $(HANDOFF_DIR) $(FLOW_LOGS)
+	HANDOFF_CORNER=TT $(HANDOFF_ENV) $(call pnr-stage,handoff,8_handoff_TT)
+
+$(addprefix $(HANDOFF_DIR)/ddm_demux, _FF.lib _FF.spef) &: $(HANDOFF_INPUTS) | $(HANDOFF_DIR) $(FLOW_LOGS)
+	HANDOFF_CORNER=FF $(HANDOFF_ENV) $(call pnr-stage,handoff,8_handoff_FF)
 
 # OWN CHECKS
 # The floorplan check reads the DEF named by FLOORPLAN_DEF, and the synthesized netlist for the starting
