@@ -412,6 +412,25 @@ The two repairs after routing are scripted stages on the routed database,
 which ``make`` rebuilds like any other stage. In the current layout they
 added 737 and 95 hold buffers, and each detailed route ended clean.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout to the flow's
+``handoff`` folder: the GDS, an abstract LEF, the netlist with and without
+supply connections, the parasitics at SS and FF, a timing model for each of
+SS, TT and FF, and the two mode constraints. Each timing model comes from a
+session with only its corner loaded, from the functional constraints without
+the input drivers.
+
+* The abstract blocks every layer in use over the whole die, M9 included,
+  so the blockage also covers the M9 supply pins.
+* ASAP7 has one set of extraction rules, so the SS and FF parasitics hold the
+  same wires.
+* The timing models carry the 5% OCV derates of the constraints and the
+  SRAM's 10% derate, and they leave out the exceptions that have ``-through``
+  or ``-to``, which makes them slightly pessimistic. A top that applies its
+  own derates to the block would count them twice.
+
 Hierarchy
 ---------
 
