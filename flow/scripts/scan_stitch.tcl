@@ -36,18 +36,32 @@ proc source_port {net} {
     return ""
 }
 
-# The flop whose output reaches this net through buffers and inverters only, if any.
-proc source_flop {net} {
-    while {$net ne "NULL"} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} { return "" }
-        set inst [$driver getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} { return $inst }
-        set input [single_input $inst]
-        if {$input eq "NULL"} { return "" }
-        set net [$input getNet]
+# The scan flops in the logic cone of a net, up to a few gates back. Synchronizer first stages that reset to
+# one have a gate before D, so a search through buffers alone misses them.
+proc source_flops {net depth} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    for {set level 0} {$level <= $depth && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[string match SDFH* [$master getName]]} {
+                lappend found $inst
+            } elseif {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+                }
+            }
+        }
+        set nets $next
     }
-    return ""
+    return $found
 }
 
 proc location {inst} {
@@ -74,9 +88,11 @@ foreach clock {core_clk ring_clk} {
 # A flop that samples the other clock, such as a synchronizer's first stage, must not drive a scan output.
 set first_stages {}
 dict for {inst clock} $clock_of {
-    set from [source_flop [[$inst findITerm D] getNet]]
-    if {$from ne "" && [dict exists $clock_of $from] && [dict get $clock_of $from] ne $clock} {
-        dict set first_stages $inst 1
+    foreach from [source_flops [[$inst findITerm D] getNet] 6] {
+        if {[dict exists $clock_of $from] && [dict get $clock_of $from] ne $clock} {
+            dict set first_stages $inst 1
+            break
+        }
     }
 }
 
