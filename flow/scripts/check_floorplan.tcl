@@ -236,15 +236,45 @@ set stray [lsearch -all -inline -not -regexp $non_scan "^([join $scan_skip |])"]
 verdict scan_flops [expr {$scan_flops > 0 && ![llength $stray]}] \
     "$scan_flops scan flops, [llength $non_scan] others[expr {[llength $stray] ? ", not synchronizers: [lrange $stray 0 4]" : ""}]"
 
+# The scan flops in the logic cone of a net, a few gates back, as the stitching searches them.
+proc cone_flops {net depth} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    for {set level 0} {$level <= $depth && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[string match SDFH* [$master getName]]} {
+                    lappend found $inst
+                } elseif {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]} {
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal]} { lappend next [$input getNet] }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
 set lengths {}
 set chained 0
 set broken {}
 set mixed {}
+set last_flops {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set step [expr {$bterm eq "NULL" ? {} : [next_in_chain [$bterm getNet]]}]
     set length 0
     set clocks {}
+    set inst NULL
     while {[lindex $step 0] eq "flop" && $length <= $scan_flops} {
         set inst [lindex $step 1]
         incr length
@@ -252,6 +282,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set step [next_in_chain [[$inst findITerm QN] getNet]]
     }
     if {$step ne [list port "scan_out\[$chain\]"]} { lappend broken $chain }
+    if {$inst ne "NULL"} { lappend last_flops $inst }
     set wanted [expr {$chain == $scan_ring_chain ? "ring_clk" : "core_clk"}]
     if {[dict keys $clocks] ne [list $wanted]} { lappend mixed "$chain: [dict keys $clocks]" }
     lappend lengths $length
@@ -265,6 +296,20 @@ verdict chain_lengths [expr {[tcl::mathfunc::max {*}$lengths] <= $scan_chain_max
     "lengths $lengths, $chained of $scan_flops scan flops chained, core chains within $spread"
 verdict chain_clocks [expr {![llength $mixed]}] \
     "chain $scan_ring_chain on ring_clk, the others on core_clk[expr {[llength $mixed] ? ", wrong: $mixed" : ""}]"
+
+# A chain that ends on a flop sampling the other clock puts a synchronizer's first stage on a scan output.
+set sampling {}
+foreach inst $last_flops {
+    set own [clock_port $inst]
+    foreach from [cone_flops [[$inst findITerm D] getNet] 6] {
+        if {[clock_port $from] ne $own} {
+            lappend sampling [$inst getName]
+            break
+        }
+    }
+}
+verdict chain_last_flops [expr {[llength $last_flops] == $scan_chains && ![llength $sampling]}] \
+    "[llength $last_flops] chains end on a flop of their own clock's logic[expr {[llength $sampling] ? ", ending on a flop that samples the other clock: $sampling" : ""}]"
 
 # ROUTING LAYERS
 set top_signal_layer M7
