@@ -30,7 +30,9 @@ route-2            GDS                 8.6     0.0      8.0    0         0     6
 early-3            sign-off, early     n/a     n/a      n/a    n/a       n/a   n/a     n/a      route_2.rst
 route-3            GDS                 6.5     0.0      8.7    0         0     64,042  123,814  drc_1.rst
 so-full1           sign-off, whole     -4.3    -214.6   7.0    n/a       22    n/a     95,207   signoff_1.rst
-route-5            GDS                 10.6    0.0      9.3    0         0     64,165  124,699  signoff_2.rst
+route-5            GDS                 10.6    0.0      9.3    0         0     64,165  124,699  scan_shift_1.rst
+route-6            GDS                 11.0    0.0      8.2    0         0     64,072  123,659  signoff_2.rst
+so-full3           sign-off, whole     16.8    0.0      8.2    n/a       0     63,718  97,145   signoff_2.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -52,5 +54,8 @@ frozen RTL (commit aa90570) with the outline still derived, and was left
 unjudged once the outline was typed into the settings, since its placement
 differs from what the typed numbers give. ``route-5`` is built from commit
 8660b68 with the outline fixed; a second build of it to placement repeated
-every file exactly at eight threads. It is the layout of the second whole
-sign-off run, ``so-full2``.
+every file exactly at eight threads, and a clean checkout built the same
+final DEF. The second whole sign-off run, ``so-full2``, was stopped after
+its crossings check found chain 0 ending on a synchronizer's first stage.
+``route-6`` stitches the chains with that fixed and is the layout of the
+third whole run, ``so-full3``.

@@ -1,0 +1,16 @@
+name,figure,value
+ddm_demux,bench_candidate_interval,288
+ddm_demux,bench_idle_latency,342
+ddm_demux,cell_area_um2,19029.8
+ddm_demux,core_area_um2,103853
+ddm_demux,die_area_um2,106334
+ddm_demux,excepted_endpoints,1240
+ddm_demux,exceptions,32
+ddm_demux,hold_slack_ns,0.008242
+ddm_demux,max_delays_ns,10.6667
+ddm_demux,period_ns,0.6667
+ddm_demux,power_mw,190.892
+ddm_demux,setup_slack_ns,0.016837
+ddm_demux,synth_cells,97145
+ddm_demux,timed_endpoints,109002
+ddm_demux,wire_length_um,1.36401e+06
