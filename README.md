@@ -9,45 +9,65 @@ fold from six hypotheses by beamforming, and returns the 48 virtual channels
 with the fold compensated. It is one flat ASAP7 block at 1.5 GHz with sixteen
 256 x 256 SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Routed layout, route-6](doc/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports, registers and formats are in [doc/interface.rst](doc/interface.rst),
-and the review findings in [doc/design_review.rst](doc/design_review.rst).
+the floorplan, power grid, clock trees and scan in
+[doc/physical_design.rst](doc/physical_design.rst), and the review findings
+in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Not signed off. The figures below come from a whole sign-off run
-(`so-full1`) on the first routed layout, ``route-1`` in [runs/](runs/), built
-from the RTL of commit 892ee6f before the flow scripts were committed in
-2910e79, and from later runs named in the table. The four-state check and
-the equivalence of the routed netlist with the RTL pass on commit 32a7c82. Closed in that run: lock, design, bench, coverage, size,
-structure, equiv, rtl, placement, macros, grid, routing, antenna, power, ir,
-lvs, corners, parasitics, clocks, sdc, constrained and exceptions. Open, with
-their reasons in `signoff/pending`: gatesim, crossings, drc, slack and
-electrical, each with a fix committed since and not yet rerun in a whole run;
-the goals, which the sign-off limits state for two engines while `ENGINES` is
-1; the record of a whole run; our own scan shift simulation, which is not
-written yet; and the IR drop against the bump array, which is not yet given
-as power sources. The RTL is not frozen.
+Not signed off. The RTL is frozen as of commit aa90570, and the die outline
+with it (461.16 x 230.58 um). The figures below come from the whole
+sign-off run `so-full3`, in both modes, on the layout `route-6` built from
+commit b0788c8 (the layout inputs have not changed since), and are recorded
+in [runs/signoff.csv](runs/signoff.csv) and [runs/](runs/). A clean
+checkout of commit 2205923 built the previous layout to the same final DEF
+bit for bit.
+
+Closed in that run: lock, size, design, structure, equiv, bench, coverage,
+placement, gatesim, mutants, rtl, crossings, lvs, grid, electrical,
+parasitics, slack, corners, drc, power, macros, exceptions, clocks,
+constrained, sdc, ir and routing (antenna, levels and faults do not apply).
+The project's own checks pass on the same layout: the scan shift through all
+20 chains, the floorplan and scan check, the SLVT share, the four-state
+check, and the equivalence proof of the final netlist with scan held off.
+
+Open: the goals. The sign-off limits state the two-engine goals (interval
+144, latency 216), while `ENGINES` is 1, the count nearest the planned cell
+count, whose requirement is an interval of 288 and a latency of at most
+360. The bench measures 288 and 342. The row stands in `signoff/pending`
+until the limits follow the engine count.
+
+The design is one flat level, so flat timing across a hierarchy and the
+sharing of the drop limit between levels do not apply. Figures that rest on
+the SRAM's typical-only model (its timing, its power and the drop) are
+estimates.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 20 ps uncertainty | >= 0 ps | -4.3 ps (92 cube-input endpoints) | so-full1 |
-| hold, all corners and modes | >= 0 ps | +7.8 ps | so-full1 |
-| port-register skew | <= 33 ps | 19.9 ps | so-full1 |
-| clock-pin slew (TT) | <= 60 ps | 31 ps | so-full1 |
-| static IR drop per rail | <= 3% | 2.17% (ideal supplies at M9 pins, estimate) | so-full1 |
-| SLVT share of cells | <= 25% | 23.6% | route-3 |
-| candidate interval | 144 (limit, two engines); 288 required at one engine | 288 cycles | bench workload |
-| acceptance to first beat | 216 (limit); 360 required at one engine | 342 cycles | bench latency |
-| synthesized cells (ENGINES = 1) | 172,000 x 1.5 | 95,207 | so-full1 |
-| die | 2:1 at 56% | 461.16 x 230.58 um, 106,330 um2 | so-full1 |
-| power at the workload | (estimate) | 192 mW, 164 mW of it SRAM | so-full1 |
-| mutants caught | 26 of 30 | 30 of 30, 20 of 20 control | tb2 mutant run |
-| coverage | 90% | passes | so-full1 |
+| core_clk setup, SS, 5% OCV, 20 ps uncertainty | >= 0 ps | +16.8 ps | so-full3 |
+| hold, every corner and mode | >= 0 ps | +8.2 ps (FF) | so-full3 |
+| shift mode setup, SS, 100 MHz | >= 0 ps | +1,697 ps | so-full3 |
+| port-register skew | <= 33 ps | 20.5 ps | so-full3 |
+| clock-pin slew (TT) | <= 60 ps | 29.3 ps | so-full3 |
+| slew, SS | <= 320 ps | 288 ps | so-full3 |
+| static IR drop per rail, bump array | <= 3% | 1.88% VDD, 1.79% VSS (estimate) | so-full3 |
+| SLVT share of cells | <= 25% | 23.9% | route-6, `make slvt-share` |
+| DRC, router and deck | 0 | 0 and 0 | so-full3 |
+| signals on M1 to M7, power on M8 and M9 | | M2 to M7, M8 and M9 | so-full3 |
+| scan chains | 20, <= 1,500 flops | 543 and 1,276 to 1,277 | route-6, `make scan-shift` |
+| candidate interval | 144 (limit, two engines); 288 required at one engine | 288 cycles | so-full3 bench |
+| acceptance to first beat | 216 (limit); 360 required at one engine | 342 cycles | so-full3 bench |
+| synthesized cells (ENGINES = 1) | 172,000 | 97,145 | so-full3 |
+| die | 2:1 at 56% | 461.16 x 230.58 um, 106,334 um2, 0.560 | so-full3, `make check-floorplan` |
+| power at the workload | (estimate) | 190.9 mW, 164.1 mW of it SRAM | so-full3 |
+| line and branch coverage | 90% | 99.6%, 99.2% | so-full3 |
+| mutants caught | | 100%, control 100% | so-full3 |
 
 ## Building
 
@@ -61,7 +81,9 @@ them.
     make bench           # the testbench in the simulator
     make place           # synthesis to detailed placement
     make                 # every result from the committed files, to GDS
-    make signoff         # a clean rebuild and the whole sign-off
+    make handoff         # GDS, LEF, netlists, SPEF, Liberty per corner, SDCs
+    make own-checks      # scan shift, floorplan, SLVT share, four-state, equivalence
+    make signoff         # a clean rebuild, the whole sign-off and the own checks
     bash .ci/run         # what CI runs
 
 Build results go to `build/`. Runs and their records are in [runs/](runs/).
