@@ -88,3 +88,19 @@ them on the same layout after the run and all passed in 1 minute 54
 seconds: the four-state check, the floorplan and scan check, the SLVT share
 (23.9%), the scan shift through all 20 chains and the equivalence proof of
 the final netlist.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` ran in a fresh clone of commit 8507abc, from an empty
+build folder to GDS, then the whole sign-off and the own checks. It took
+about two hours beside a CI run and ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN ddm_demux (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own checks passed: xprop check-floorplan slvt-share scan-shift equiv
+
+The record check found every figure within its bound of ``runs/signoff.csv``.
+The lock check had nothing to compare in that folder, because the locked
+limits are kept outside the repository; it passed in ``so-full3``. The
+target exits with an error, as it must for anything short of SIGNOFF PASS.

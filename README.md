@@ -25,7 +25,8 @@ sign-off run `so-full3`, in both modes, on the layout `route-6` built from
 commit b0788c8 (the layout inputs have not changed since), and are recorded
 in [runs/signoff.csv](runs/signoff.csv) and [runs/](runs/). A clean
 checkout of commit 2205923 built the previous layout to the same final DEF
-bit for bit.
+bit for bit, and `make signoff` in a clean checkout of commit 8507abc ended
+in SIGNOFF OPEN (only the goals open) with every own check passing.
 
 Closed in that run: lock, size, design, structure, equiv, bench, coverage,
 placement, gatesim, mutants, rtl, crossings, lvs, grid, electrical,
