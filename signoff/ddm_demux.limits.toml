@@ -79,10 +79,18 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # GOALS
+# One hypothesis engine: a candidate every 48 x ceil(6/1) cycles, and its first
+# result beat at most one interval plus 72 cycles after it is accepted.
 [[goal]]
 figure = "bench_candidate_interval"
-max = 144
+max = 288
 
 [[goal]]
 figure = "bench_max_idle_latency"
-max = 216
+max = 360
+
+# OUTLINE
+# 2:1 at 56% starting utilization, fixed with the RTL: 461.16 x 230.58 um.
+[[goal]]
+figure = "die_area_um2"
+max = 106335
