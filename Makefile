@@ -134,7 +134,7 @@ equiv: $(EQUIV_NETLIST)
 # OWN CHECKS
 # The checks that the sign-off command does not make, and the project's own
 # equivalence proof of the final netlist.
-OWN_CHECKS ?= xprop check-floorplan slvt-share scan-shift equiv
+OWN_CHECKS ?= xprop check-floorplan slvt-share scan-shift equiv handoff-readback
 FINAL_NETLIST = $(BUILD)/equiv-netlist/final.v
 DEF_final = $(FINAL_DEF)
 

@@ -133,11 +133,17 @@ $(FINAL_GDS): $(FLOW_RESULTS)/final.odb flow/scripts/gds.py
 # Each corner's timing model is written in a session with that corner alone, because with several corners
 # loaded every model takes the slow clock to output. The slow session also writes the abstract and netlists.
 HANDOFF_DIR = $(FLOW_DIR)/handoff
-HANDOFF_SDC = $(FLOW_RESULTS)/handoff_func.sdc
-HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC)
+HANDOFF_MODEL_SDC = $(FLOW_RESULTS)/handoff_model.sdc
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_MODEL_SDC)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/ddm_demux, .gds .lef .v _pg.v _SS.spef _FF.spef _SS.lib _TT.lib _FF.lib \
 	_func.sdc _shift.sdc)
-HANDOFF_INPUTS = $(FLOW_RESULTS)/final.odb flow/scripts/handoff.tcl $(HANDOFF_SDC) $(FLOW_COMMON)
+HANDOFF_INPUTS = $(FLOW_RESULTS)/final.odb flow/scripts/handoff.tcl $(HANDOFF_MODEL_SDC) $(FLOW_COMMON)
+HANDOFF_ARRIVALS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLOW_RESULTS)/handoff_arrival_$(mode)_$(corner).txt))
+.SECONDARY: $(HANDOFF_ARRIVALS)
+
+# The supply straps on M9 and the signal pins on M5 are left clear of the obstructions by the widest
+# spacing of each layer in the technology LEF.
+ABSTRACT_CLEARANCE = --clear M5=0.072 --clear M9=1.0
 
 handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && for view in $(notdir $(HANDOFF_VIEWS)); do \
@@ -150,14 +156,27 @@ $(HANDOFF_DIR):
 $(HANDOFF_DIR)/ddm_demux.gds: $(FINAL_GDS) | $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/ddm_demux_%.sdc: flow/constraints/%.sdc | $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_DIR)/ddm_demux.lef: $(FLOW_RESULTS)/handoff_abstract.lef scripts/abstract_lef.py
+	$(PYTHON) scripts/abstract_lef.py $< $@ $(ABSTRACT_CLEARANCE)
 
-# A copy without the input drivers, since the model would count the driver's delay into every arc.
-$(HANDOFF_SDC): $(FUNC_SDC) | $(FLOW_RESULTS)
-	sed '/^set_driving_cell/d' $< > $@
+# Hand-off constraints stand alone: the port budgets become plain numbers from the clock arrivals at SS and FF.
+$(FLOW_RESULTS)/handoff_arrival_%_SS.txt: $(HANDOFF_DIR)/ddm_demux_SS.spef flow/scripts/handoff_arrival.tcl flow/constraints/%.sdc
+	HANDOFF_MODE=$* HANDOFF_CORNER=SS $(HANDOFF_ENV) $(call pnr-stage,handoff_arrival,8_arrival_$*_SS)
 
-$(addprefix $(HANDOFF_DIR)/ddm_demux, _SS.lib _SS.spef .lef .v _pg.v) &: $(HANDOFF_INPUTS) | $(HANDOFF_DIR) $(FLOW_LOGS)
+$(FLOW_RESULTS)/handoff_arrival_%_FF.txt: $(HANDOFF_DIR)/ddm_demux_FF.spef flow/scripts/handoff_arrival.tcl flow/constraints/%.sdc
+	HANDOFF_MODE=$* HANDOFF_CORNER=FF $(HANDOFF_ENV) $(call pnr-stage,handoff_arrival,8_arrival_$*_FF)
+
+$(HANDOFF_DIR)/ddm_demux_%.sdc: flow/constraints/%.sdc $(FLOW_RESULTS)/handoff_arrival_%_SS.txt $(FLOW_RESULTS)/handoff_arrival_%_FF.txt \
+		scripts/handoff_sdc.py | $(HANDOFF_DIR)
+	$(PYTHON) scripts/handoff_sdc.py $< $(word 2,$^) $(word 3,$^) $@
+
+# The timing models leave out the input drivers, which the model would count into every arc, and the
+# block's OCV derates, which the chip applies itself. The SRAM's derate stays, since it stands in for the
+# corners that its typical-only view lacks.
+$(HANDOFF_MODEL_SDC): $(FUNC_SDC) | $(FLOW_RESULTS)
+	sed -E '/^set_driving_cell/d; /^set_timing_derate -(early|late) [0-9.]+$$/d' $< > $@
+
+$(addprefix $(HANDOFF_DIR)/ddm_demux, _SS.lib _SS.spef .v _pg.v) $(FLOW_RESULTS)/handoff_abstract.lef &: $(HANDOFF_INPUTS) | $(HANDOFF_DIR) $(FLOW_LOGS)
 	HANDOFF_CORNER=SS $(HANDOFF_ENV) $(call pnr-stage,handoff,8_handoff_SS)
 
 $(HANDOFF_DIR)/ddm_demux_TT.lib: $(HANDOFF_INPUTS) | $(HANDOFF_DIR) $(FLOW_LOGS)
@@ -165,6 +184,43 @@ $(HANDOFF_DIR)/ddm_demux_TT.lib: $(HANDOFF_INPUTS) | $(HANDOFF_DIR) $(FLOW_LOGS)
 
 $(addprefix $(HANDOFF_DIR)/ddm_demux, _FF.lib _FF.spef) &: $(HANDOFF_INPUTS) | $(HANDOFF_DIR) $(FLOW_LOGS)
 	HANDOFF_CORNER=FF $(HANDOFF_ENV) $(call pnr-stage,handoff,8_handoff_FF)
+
+# HAND-OFF READ-BACK
+# Each view is read again in a session of its own. The abstract must leave every pin shape reachable, and
+# each hand-off SDC must read without a warning or an error with the hand-off netlist and SPEF.
+READBACK_DIR ?= $(HANDOFF_DIR)
+READBACK_LEF ?= $(READBACK_DIR)/ddm_demux.lef
+READBACK_OUT = $(FLOW_DIR)/readback
+
+.PHONY: handoff-readback handoff-readback-bad
+
+handoff-readback: $(HANDOFF_VIEWS)
+	@mkdir -p $(READBACK_OUT); status=0; \
+	READBACK_LEF=$(READBACK_LEF) $(PNR_RUN) flow/scripts/readback_lef.tcl > $(READBACK_OUT)/lef.log 2>&1 || status=1; \
+	grep '^readback' $(READBACK_OUT)/lef.log || { tail -n 20 $(READBACK_OUT)/lef.log; status=1; }; \
+	for mode in func shift; do for corner in SS FF; do \
+		log=$(READBACK_OUT)/$$mode-$$corner.log; \
+		READBACK_DIR=$(READBACK_DIR) READBACK_MODE=$$mode READBACK_CORNER=$$corner \
+			$(PNR_RUN) flow/scripts/readback_sdc.tcl > $$log 2>&1 || status=1; \
+		sed -n '/^readback: sdc begin/,/^readback: sdc end/p' $$log | grep -Ei 'warning|error' && status=1; \
+		grep -q '^readback: sdc end' $$log || { echo "readback: $$mode $$corner: the SDC was not read to its end"; status=1; }; \
+		grep -E '^readback|^worst slack|nconstrained' $$log || { tail -n 20 $$log; status=1; }; \
+	done; done; \
+	exit $$status
+
+# The same read-back on two bad inputs, each of which must fail: the abstract as written, with its
+# obstructions over every pin, and a hand-off SDC that names a port the block does not have.
+handoff-readback-bad: $(HANDOFF_VIEWS)
+	@rm -rf $(READBACK_OUT)-bad && mkdir -p $(READBACK_OUT)-bad && cp $(HANDOFF_DIR)/* $(READBACK_OUT)-bad/
+	@sed -i 's/get_ports cand_ready/get_ports cand_redy/' $(READBACK_OUT)-bad/ddm_demux_func.sdc
+	@$(MAKE) --no-print-directory handoff-readback READBACK_LEF=$(FLOW_RESULTS)/handoff_abstract.lef READBACK_DIR=$(READBACK_OUT)-bad \
+		READBACK_OUT=$(READBACK_OUT)-bad > $(READBACK_OUT)-bad/make.log 2>&1; status=$$?; \
+	grep -E '^readback: lef|cand_redy' $(READBACK_OUT)-bad/make.log | head -n 5; \
+	if [ $$status -ne 0 ] && grep -Eq ', [1-9][0-9]* unreachable' $(READBACK_OUT)-bad/lef.log && grep -qi 'cand_redy' $(READBACK_OUT)-bad/func-SS.log; then \
+		echo "handoff-readback-bad: both bad inputs failed, as they must"; \
+	else \
+		echo "handoff-readback-bad: a bad input passed"; exit 1; \
+	fi
 
 # OWN CHECKS
 # The floorplan check reads the DEF named by FLOORPLAN_DEF, and the synthesized netlist for the starting
