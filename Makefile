@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= /usr/bin/python3
 THREADS ?= 4
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 CORE_PERIOD_NS := 0.6667
 
 export FLOW_HOME
@@ -188,7 +189,7 @@ signoff:
 	$(MAKE) $(FLOW_FINAL)
 	@mkdir -p $(BUILD)
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff.log; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	verdict=$$(tail -n 1 $(BUILD)/signoff.log); \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "$$verdict"; \
