@@ -103,7 +103,9 @@ Pins
 ----
 
 Every signal pin is on M5, 0.024 x 0.6 um, on the M5 track grid (0.048 um
-pitch, 0.012 um offset) and at least 4 um from the die corners.
+pitch, 0.012 um offset). The script asks for 4 um from the die corners and
+then moves each pin to its nearest track, so the outermost pin centres lie
+within 0.024 um of that (``cube_tdata[0]`` at x = 3.996 um).
 
 The south edge carries 814 pins, west to east, in the order of the cube
 fabric's ports, each bus with bit 0 to the west:
@@ -120,7 +122,8 @@ of the results lead theirs. The cube control pins lie near x = 202 um, the
 candidate control pins at 227 um and the result control pins at 230 um, all
 within the span of the centre column (180.6 to 280.6 um).
 
-On the north edge ``core_clk`` sits at the middle of the die (x = 230.58 um),
+On the north edge ``core_clk`` sits on the track nearest the middle of the
+die (x = 230.604 um, the middle being 230.58 um),
 with ``core_rst_n`` 0.5 um west of it and ``scan_en`` and ``scan_mode`` east
 of it. The register ring, ``ring_clk``, ``ring_rst_n`` and chain 0's scan
 pins form one group of 70 pins, 0.5 um apart, from x = 183.58 to 218.08 um.
@@ -426,14 +429,31 @@ SS, TT and FF, and the two mode constraints. Each timing model comes from a
 session with only its corner loaded, from the functional constraints without
 the input drivers.
 
-* The abstract blocks every layer in use over the whole die, M9 included,
-  so the blockage also covers the M9 supply pins.
+* The abstract exposes ``VDD`` and ``VSS`` as pin shapes on the M9 straps,
+  and its M9 obstruction is cleared 1.0 um around each of them, so that the
+  top grid can reach them. The M5 obstruction is cleared 0.072 um around each
+  signal pin (``ABSTRACT_CLEARANCE`` in ``flow/flow.mk``,
+  ``scripts/abstract_lef.py``). The rest of each layer in use stays blocked.
 * ASAP7 has one set of extraction rules, so the SS and FF parasitics hold the
   same wires.
-* The timing models carry the 5% OCV derates of the constraints and the
-  SRAM's 10% derate, and they leave out the exceptions that have ``-through``
-  or ``-to``, which makes them slightly pessimistic. A top that applies its
-  own derates to the block would count them twice.
+* The timing models are written without the block's 5% OCV derate, so the
+  chip applies its own. They keep the SRAM's 10% derate, which stands in for
+  the corners that the SRAM's typical-only view lacks, and they leave out the
+  exceptions that have ``-through`` or ``-to``, which makes them slightly
+  pessimistic. The model's comment says whether any arc passes through an
+  SRAM; none does, since every SRAM pin is behind a register.
+* The hand-off constraints (``scripts/handoff_sdc.py``) stand alone: they
+  restate each port budget as a plain number against the clock port, moved by
+  the clock's arrival at the reference register at SS for the max delays and
+  at FF for the min delays (the integration notes, Hand-off constraints).
+* ``make handoff-readback`` reads each view in a fresh session: the abstract
+  with a check that every pin shape is reachable from outside its
+  obstructions, and each hand-off SDC with the hand-off netlist and SPEF,
+  which fails on any warning or error while the SDC is read (an object that
+  matches nothing is such a warning) and prints the worst slacks and the
+  unconstrained endpoints. ``make
+  handoff-readback-bad`` gives it the raw abstract and an SDC with a
+  misspelt port, and both must fail.
 
 Hierarchy
 ---------

@@ -1,0 +1,556 @@
+Mayhaw-DDM integration notes
+============================
+
+``ddm_demux`` is the Doppler-division MIMO demultiplexer of the radar
+processor, delivered as one flat ASAP7 hard macro of 461.16 x 230.58 um
+(106,334 um2) that holds sixteen ``fakeram7_256x256`` macros. The data path
+runs on ``core_clk`` at 1.5 GHz (666.7 ps). Configuration arrives over a
+daisy-chained register ring on ``ring_clk`` at 100 MHz, which is asynchronous
+to ``core_clk``. The three wide interfaces sit on the south edge and abut the
+cube fabric, and the ring, clock, reset and scan pins sit on the north edge.
+Signals are routed on M2 to M7, and M8 and M9 carry power only. The function
+is in the specification (*Mayhaw-DDM specification*), the ports and registers
+in the interface note (*Mayhaw-DDM interface*) and the layout in the physical
+design note (*Mayhaw-DDM physical design*).
+
+Pins
+----
+
+Each signal pin is an M5 shape of 0.024 x 0.6 um on the M5 track grid
+(0.048 um pitch, 0.012 um offset), at the die edge, with the outermost pins
+4 um from the corners to the nearest track. The east and west edges carry no
+pins. The positions below are computed from the pin placement in
+``flow/scripts/floorplan.tcl`` and are pin centres in um from the south-west
+corner of the die. The abstract LEF holds the position of each pin.
+
+South edge
+~~~~~~~~~~
+
+The south edge carries 814 pins in the port order of the cube fabric, each
+bus with bit 0 to the west. The script spreads the cube and candidate pins
+evenly from 4.00 to 227.58 um and the result pins from 229.58 to 457.16 um,
+then moves each pin to its nearest track. The nominal step is therefore
+0.750 um in the first span (0.720 or 0.768 um on the tracks) and 0.443 um in
+the second (0.432 or 0.480 um).
+
+====================================================  =====  ==================
+group, west to east                                   pins   x (um)
+====================================================  =====  ==================
+``cube_tdata[0]`` to ``cube_tdata[255]``              256    3.996 to 195.324
+``cube_tuser[0]`` to ``cube_tuser[5]``                6      196.092 to 199.836
+``cube_tvalid``, ``cube_tlast``, ``cube_tready``      3      200.556 to 202.092
+``cand_data[0]`` to ``cand_data[31]``                 32     202.812 to 226.092
+``cand_valid``, ``cand_ready``                        2      226.812 to 227.580
+``res_tvalid``, ``res_tlast``, ``res_tready``         3      229.596 to 230.460
+``res_tdata[0]`` to ``res_tdata[511]``                512    230.892 to 457.164
+====================================================  =====  ==================
+
+The control pins of all three interfaces therefore lie between 200 and
+231 um, over the centre column of the block (180.6 to 280.6 um).
+
+North edge
+~~~~~~~~~~
+
+The north edge carries 112 pins. ``core_clk`` sits at the middle of the die,
+the register ring and chain 0 form one group west of it, and the scan pins of
+each core chain sit over the strip of the die that the chain covers. The
+script places these pins 0.5 um apart within a group and keeps at least four
+tracks (0.192 um) between neighbours, so the steps on the tracks are 0.480 or
+0.528 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 8 22
+
+   * - group, west to east
+     - pins
+     - x (um)
+   * - scan pins of chains 1 to 8
+     - 16
+     - 11.868 to 182.268
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to
+       ``ring_in_data[31]``, ``ring_out_data[0]`` to ``ring_out_data[31]``,
+       ``ring_out_valid``, ``scan_in[0]``, ``scan_out[0]``
+     - 70
+     - 183.564 to 218.076
+   * - scan pins of chain 9
+     - 2
+     - 219.324, 219.852
+   * - ``core_rst_n``, ``core_clk``, ``scan_en``, ``scan_mode``
+     - 4
+     - 230.076 to 231.564
+   * - scan pins of chain 10
+     - 2
+     - 233.340, 233.820
+   * - scan pins of chains 11 to 19
+     - 18
+     - 254.604 to 449.292
+
+``core_clk`` is at 230.604 um, the track nearest the middle of the die. The
+die is divided into 19 strips of 24.27 um, and chain ``c`` has its
+``scan_in`` 0.25 um west and its ``scan_out`` 0.25 um east of the strip
+middle, (``c`` - 0.5) x 24.27 um. The middle of chain 9 falls on the ring
+group and is moved 1 um past its east end, and that of chain 10 falls on
+``core_clk`` and is moved 3 um east of it.
+
+=====  ============  =============  =====  ============  =============
+chain  ``scan_in``   ``scan_out``   chain  ``scan_in``   ``scan_out``
+=====  ============  =============  =====  ============  =============
+1      11.868        12.396         11     254.604       255.084
+2      36.156        36.636         12     278.892       279.372
+3      60.444        60.924         13     303.132       303.660
+4      84.684        85.212         14     327.420       327.900
+5      108.972       109.452        15     351.708       352.188
+6      133.260       133.740        16     375.948       376.476
+7      157.500       158.028        17     400.236       400.716
+8      181.788       182.268        18     424.524       425.004
+9      219.324       219.852        19     448.764       449.292
+10     233.340       233.820
+=====  ============  =============  =====  ============  =============
+
+The supply pins are the M9 straps, described under Power.
+
+Clocks and port budgets
+-----------------------
+
+=============  ===========  =========================================  =====================
+clock          period (ps)  uncertainty (ps)                           relation
+=============  ===========  =========================================  =====================
+``core_clk``   666.7        20 setup, 8 hold                           asynchronous to
+                                                                       ``ring_clk``
+``ring_clk``   10,000       20 setup, 8 hold
+=============  ===========  =========================================  =====================
+
+In shift mode both clocks run at 10,000 ps with the same uncertainty. The
+only signals that cross between the two clocks inside the block are the
+request and acknowledge of the configuration and status handshakes, each
+through a two-flop synchronizer. The chip therefore needs no phase relation
+between the clocks.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets of ``flow/constraints/func.sdc`` are the time that the chip's
+side of an interface may take. An input arrives at most that long after the
+clock edge, and an output must be valid at its pin that long before the next
+edge. The block counts both from the mean clock arrival of its
+registers (the constraints take the register nearest the mean as the
+reference pin). The minimum delays are 0.
+
+=================  ====================================  ===================================  ==========  ===========
+interface          inputs                                outputs                              clock       budget (ps)
+=================  ====================================  ===================================  ==========  ===========
+cube stream        ``cube_tdata``, ``cube_tuser``,       ``cube_tready``                      core_clk    300
+                   ``cube_tvalid``, ``cube_tlast``
+candidates         ``cand_data``, ``cand_valid``         ``cand_ready``                       core_clk    250
+results            ``res_tready``                        ``res_tdata``, ``res_tvalid``,       core_clk    330
+                                                         ``res_tlast``
+register ring      ``ring_in_data``, ``ring_in_valid``   ``ring_out_data``,                   ring_clk    4,000
+                                                         ``ring_out_valid``
+=================  ====================================  ===================================  ==========  ===========
+
+Inputs are taken as driven by ``BUFx4_ASAP7_75t_R``. South outputs drive
+4 fF (the abutted fabric) and north outputs 10 fF. Each port has a register
+next to its pin, except ``res_tready``, which reaches the enable of the clock
+gate of the result pin registers. In functional mode ``scan_en`` and
+``scan_mode`` are held at 0, the scan inputs are held and the scan outputs
+are not observed. The scan ports and the two reset pins are therefore bounded
+to one period of their clock instead of given a budget.
+
+In ``flow/constraints/shift.sdc`` every port has a budget of 4,000 ps in both
+directions, with 10 fF on all outputs. The ``core_clk`` group holds
+``core_rst_n``, the cube, candidate and result ports and the scan ports of
+chains 1 to 19. The ``ring_clk`` group holds ``ring_rst_n``, the ring ports
+and the scan ports of chain 0.
+
+The block's sign-off judged these budgets at SS, TT and FF in both modes.
+A port register may sit off the mean arrival, and we allow 33 ps (5% of the
+period) for it. The worst port register was 20.5 ps from the mean in
+``so-full3``.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDCs (``ddm_demux_func.sdc``, ``ddm_demux_shift.sdc``, written
+by ``scripts/handoff_sdc.py``) restate the budgets as plain numbers against
+the block's clock ports, so that they can be read without the block's layout
+or the sign-off helper. They keep the clocks, uncertainties, case analysis,
+drivers, loads, exceptions and derates of the sign-off SDC, each exception
+with its comment. The reference point is the edge at the clock port.
+
+The sign-off budgets count from the clock's arrival at the reference
+register, and that arrival differs between the early and late timing of a
+path and between corners. With ``E`` and ``L`` the early and late arrival at
+that register, taken at SS for the max delays (setup binds there) and at FF
+for the min delays (hold binds there), a port with budget ``B`` gets:
+
+=========  ==========================  ==========================
+direction  max delay                   min delay
+=========  ==========================  ==========================
+input      ``B`` + ``L`` at SS         0 + ``E`` at FF
+output     ``B`` - ``E`` at SS         0 - ``L`` at FF
+=========  ==========================  ==========================
+
+An input's launch is late in setup and early in hold, and an output's capture
+the other way round, which is why each bound takes the arrival that it does.
+The arrivals are measured on the final layout in a session of each mode and
+corner (``flow/scripts/handoff_arrival.tcl``), and the header of each
+hand-off SDC lists them. On ``route-6`` they are the same in both modes:
+
+==========  ======  =========  ========
+clock       corner  early      late
+==========  ======  =========  ========
+core_clk    SS      249.3 ps   288.4 ps
+core_clk    FF      166.7 ps   194.3 ps
+ring_clk    SS      105.6 ps   128.2 ps
+ring_clk    FF      68.4 ps    81.6 ps
+==========  ======  =========  ========
+
+For example, a cube input (budget 300 ps) gets a max input delay of
+588.4 ps and a min input delay of 166.7 ps against ``core_clk``, and a
+result output (330 ps) a max output delay of 80.7 ps and a min output delay
+of -194.3 ps.
+
+Read back with the hand-off netlist and SPEF (``make handoff-readback``), the
+hand-off SDCs give the same worst slacks as the sign-off SDCs at the corners
+where each bound binds: at SS the inputs' worst setup slack is 487.8 ps and
+the outputs' 334.2 ps with either SDC. At FF the inputs' worst hold slack is
+28.7 ps (28.6 ps with the sign-off SDC) and the outputs' 9.5 ps against
+18.3 ps. The outputs differ by the 8.8 ps of clock reconvergence credit that
+the sign-off SDC gets from its reference register, which the hand-off SDC,
+counting from the clock port, cannot have. The hand-off SDC is therefore the
+more pessimistic at hold on the outputs.
+
+At the other two pairs, setup at FF and hold at SS, the hand-off numbers
+differ from the block's budgets by the difference of the arrivals between the
+corners:
+
+* Inputs are more pessimistic there. At setup at FF an input is taken to
+  arrive later than its budget allows, and at hold at SS earlier.
+* Outputs are less pessimistic there by about the same amount. The block's
+  sign-off covers those two pairs with the budgets proper.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each goes through a
+two-flop reset synchronizer in its domain, which asserts the reset
+asynchronously and releases it on the second rising edge of the clock after
+the pin rises. All other flops have a synchronous reset or none. The pins may
+come from any clock domain, because the synchronizers take care of the
+release.
+
+Each reset must be held low for at least 40 ns (four ``ring_clk`` cycles, 60
+``core_clk`` cycles), as the specification states under Clocks and resets.
+That length covers the domain's synchronizer, one open edge of every clock
+gate and the other side's synchronizer of the handshake signals. Both clocks
+must run while either reset is held, because the flops reset on clock edges
+and the length counts edges of both clocks.
+
+No port accepts a transfer while the logic behind it is in reset.
+``cube_tready``, ``cand_ready`` and ``res_tvalid`` fall as soon as
+``core_rst_n`` falls and stay low while the core is in reset, and
+``ring_out_valid`` does the same for ``ring_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - core domain
+     - ring domain
+   * - ``core_rst_n`` alone
+     - Both tile halves are freed, both buffers and the result buffer
+       emptied, and the packet in progress is dropped. The applied
+       configuration returns to its reset values (``enable`` = 0), the
+       counters are cleared and a commit in progress is dropped.
+     - The shadow and status registers keep their values. The status shows
+       the old counters until the next status transfer brings the cleared
+       ones. A commit request still high is acknowledged without being
+       applied, so the ring side finishes its handshake.
+   * - ``ring_rst_n`` alone
+     - The applied configuration is kept and candidates go on. A commit not
+       yet applied is abandoned, and one already applied stays.
+     - The shadow and status registers return to their reset values. The
+       frame in flight is dropped, and frames are dropped up to the second
+       ``ring_clk`` edge after the pin rises.
+   * - both
+     - As for ``core_rst_n`` alone.
+     - As for ``ring_rst_n`` alone.
+
+What the chip must do after each:
+
+* After a core reset the block takes no candidate until a commit sets
+  ``enable`` again. The shadow registers still hold the last configuration
+  written, so one write of ``CONTROL`` with ``enable`` and ``commit`` set
+  applies it again. ``FLAGS`` bit 1 (applied ``enable``) and ``COMMITS``
+  read 0 once the status has crossed, which shows software that the core was
+  reset.
+* After a core reset the cube stream discards beats up to and including the
+  next ``cube_tlast``, with no error counted. This holds at power-up too, so
+  a source that starts together with the block loses its first tile unless it
+  first sends one beat with ``cube_tlast``. Candidates of tiles lost to the
+  reset are dropped and counted in ``DROPPED``.
+* After a ring reset alone the shadow registers no longer match the applied
+  configuration. Software must write all configuration registers again
+  before the next commit, or the commit applies their reset values.
+* While ``ring_rst_n`` is low, and up to the second ``ring_clk`` edge after
+  it rises, no frame passes this node, so the ring is cut for all nodes
+  behind it.
+* After both resets the block is in its power-up state and needs the whole
+  configuration and a commit. The two pins may be released in either order,
+  because each side's view of the other's handshake signal starts busy and a
+  side starts no transfer until it has seen the other idle.
+
+In scan mode (``scan_mode`` = 1) each synchronizer passes its pin straight
+through, so the tester drives the domain resets directly.
+
+Configuration
+-------------
+
+Configuration is written over the register ring. A frame is one 32-bit word
+(``[31]`` read, ``[30:24]`` node ID, ``[23:16]`` register address,
+``[15:0]`` data), and the node ID of ``ddm_demux`` is ``0x10``. A frame on
+``ring_in_data`` with ``ring_in_valid`` high leaves on ``ring_out_data`` one
+``ring_clk`` later. The node writes a write frame addressed to it and fills
+the data of a read frame addressed to it. Frames for other nodes pass
+unchanged. The register map, with addresses, fields and reset values, is the
+table in the interface note (*Mayhaw-DDM interface*, Register ring,
+Registers).
+
+The configuration registers are shadows in the ``ring_clk`` domain. They take
+effect in the core only through a commit, which crosses to ``core_clk`` by a
+four-phase request and acknowledge. While the applied ``enable`` is 0 the
+block takes no candidate at all, release words included, but the cube stream
+is written as usual.
+
+Commit sequence
+~~~~~~~~~~~~~~~
+
+#. Write ``PATTERN_LO`` (0x02), ``PATTERN_HI`` (0x03), ``TX_OFFSET[m]``
+   (0x10 + m) and ``BEAM_STEP[m]`` (0x20 + m). They land in the shadow
+   registers and do not change the core. Read ``COMMITS`` (0x30) and keep
+   its value.
+#. Write ``CONTROL`` (0x01) with bit 0 set to the ``enable`` wanted and
+   bit 1 (``commit``) set. ``enable`` is a shadow bit too, and this one frame
+   both sets it and requests the commit.
+#. Once the ring side is idle it copies the shadow registers into its holding
+   register and raises the request. ``CONTROL`` bit 1 reads 1 until then.
+#. The core copies the holding register into its staging register when it
+   first sees the request and stops taking candidates. Words already
+   accepted wait in the pin skid, and ``cand_ready`` falls once it is full.
+   The core waits until no candidate is in flight, which includes an empty
+   result buffer, so the commit waits for the result stream to drain through
+   ``res_tready``.
+#. The core checks the staged pattern. It applies the copy, counts it in
+   ``COMMITS`` and clears ``pattern_refused``, or refuses it, keeps the old
+   configuration and sets ``pattern_refused``. It then acknowledges and takes
+   candidates again.
+#. The two sides finish the handshake. ``FLAGS`` (0x34) bit 2 reads 1 while
+   the commit is busy on the ring side and 0 once it has finished.
+#. Read ``COMMITS`` and ``FLAGS`` until they show the commit. The status
+   registers show the core's last status transfer, a few microseconds old at
+   most. ``COMMITS`` one above the value of step 1 means the commit was
+   applied. ``FLAGS`` bit 0 (``pattern_refused``) set with ``COMMITS``
+   unchanged means it was refused.
+
+A pattern is refused when its eight positions are not a permutation of 0 to
+7 or when its two empty slots are four bands apart. A commit cut by a reset
+of either domain is either applied or not applied as a whole, never mixed,
+and ``COMMITS`` tells which. Software repeats a commit that was not applied.
+A commit written while another is busy stays pending and starts when the
+first has finished.
+
+Scan
+----
+
+Scan is full scan with 20 chains. Chain 0 holds the 543 ``ring_clk`` flops
+and chains 1 to 19 the ``core_clk`` flops, 1,276 or 1,277 each, so no chain
+changes clock. The four flops of the two reset synchronizers are the only
+flops off the chains. The chains do not reach into the SRAM macros.
+
+===============  =====  ===========================================================
+port             width  use
+===============  =====  ===========================================================
+``scan_en``      1      shift enable of the scan flops and test enable of the
+                        clock gates, 0 in functional mode
+``scan_mode``    1      bypasses the reset synchronizers, 0 in functional mode
+``scan_in``      20     chain inputs, ``scan_in[0]`` on ``ring_clk``
+``scan_out``     20     chain outputs, ``scan_out[0]`` on ``ring_clk``
+===============  =====  ===========================================================
+
+In shift mode ``scan_en`` and ``scan_mode`` are 1, both reset pins are held
+high (inactive) and both clocks run at 10 ns. Since no chain changes clock,
+the two clocks need no phase relation while shifting. The budgets are those
+of ``flow/constraints/shift.sdc`` (4,000 ps on all ports, see Clocks and port
+budgets).
+
+The ASAP7 scan flop (``SDFH``) has only a QN output, so each flop inverts
+the bit it passes on, and a chain also holds the buffers and inverters that
+repair put on it. From the ``L``-th shift edge on, ``scan_out[i]`` gives the
+bit that entered ``scan_in[i]`` ``L`` edges earlier, where ``L`` is the
+chain's flop count. The bit comes out inverted when the number of flops plus the number of
+inverters on the chain is odd. ``scripts/scan_shift.py`` (``make
+scan-shift``) traces each chain of the final netlist, prints its length and
+parity, and shifts it in the simulator. All 20 chains of ``route-5`` and
+``route-6`` pass. In the record of ``route-5`` (*scan-1: shift through every
+chain*) chain 0 has 543 flops and no inverter (odd), chain 1 has 1,276 flops
+and 64 inverters (even) and chain 19 has 1,277 flops and 12 inverters (odd).
+
+``make scan-shift`` prints each chain's length and parity for the layout it
+is run on. On ``route-6``, the layout of the hand-off views, all 20 chains
+shift their patterns through (the record *sign-off 3: closure and release
+1.0*).
+
+Power
+-----
+
+The supply is 0.7 V on ``VDD`` and ``VSS``. The grid runs from the M1 and M2
+rails through M5 straps over the macros and M6 straps to M8 and M9 straps over
+the whole core (the physical design note, Power grid):
+
+=====  ==========  ===========  ==========  ===============================
+layer  width (um)  VDD to VSS   pitch (um)  where
+=====  ==========  ===========  ==========  ===============================
+M8     1.6         2.8          21.6        whole core, east to west
+M9     1.6         2.8          43.2        whole core, north to south,
+                                            11 pairs
+=====  ==========  ===========  ==========  ===============================
+
+The abstract LEF exposes ``VDD`` and ``VSS`` as pin shapes on the M9 straps,
+for the top grid to connect to. The VDD straps are centred at x = 5.88 +
+43.2k um and the VSS straps at x = 3.08 + 43.2k um, for k = 0 to 10, and
+they run the height of the core.
+
+Bump array
+~~~~~~~~~~
+
+The drop figures assume that the grid is fed from a bump array above the
+block, which sign-off takes as its power sources (``signoff/bumps.toml``,
+written by ``scripts/bump_sources.py``):
+
+* Each rail has a bump every 43.2 um in both directions, with a VDD and a VSS
+  bump side by side over each M9 pair.
+* The 11 columns lie on the M9 straps, and the 5 rows are centred at
+  y = 28.8, 72.0, 115.2, 158.4 and 201.6 um, 55 bumps a rail.
+* A bump's 16 um pad joins its strap along 16 um. Sign-off takes it as nine
+  feed points 2 um apart, 495 points a rail, each an ideal supply.
+
+A sparser array raises the drop. Our estimate on ``route-1`` put a
+checkerboard of the same pitch at 3.20% on VDD, over the limit (the physical
+design note, Drop budget).
+
+Drop and power
+~~~~~~~~~~~~~~
+
+=========================  ============================  =======
+figure                     value                         run
+=========================  ============================  =======
+static drop, VDD           1.88% of 0.7 V (13.2 mV)      so-full3
+static drop, VSS           1.79% of 0.7 V                so-full3
+limit on each rail         3% (21 mV)
+power at the workload      190.9 mW                      so-full3
+of it SRAM                 164.1 mW                      so-full3
+=========================  ============================  =======
+
+The power is that of the testbench's sustained workload and is an estimate,
+because the SRAM model is typical-only. Sign-off counts each SRAM at the
+power of its view plus 6 mW. The 3% drop limit belongs to this block alone,
+and the chip's drop from its bumps down to the M9 straps adds to it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout to ``build/flow/handoff``
+(``flow/flow.mk``, target ``handoff``). It fails if any view is missing or
+empty and lists their sizes in ``manifest.txt``. Each timing model is written
+in a session with only its corner loaded.
+
+The views are those of layout ``route-6``. A clean checkout of the release
+commit rebuilds that layout exactly and writes the views from it (the record
+*sign-off 3: closure and release 1.0*).
+
+=======================  ================================  ===========  ==========================================
+view                     file                              corners      what it leaves in or out
+=======================  ================================  ===========  ==========================================
+layout                   ``ddm_demux.gds``                 n/a          The final layout with fill. The SRAM
+                                                                        macro has no layout in the platform, so
+                                                                        its cell is empty, as in a stock block.
+abstract                 ``ddm_demux.lef``                 n/a          Outline, signal pins on M5, ``VDD`` and
+                                                                        ``VSS`` pin shapes on the M9 straps and
+                                                                        blockages over the layers in use, cleared
+                                                                        1.0 um around the M9 pins and 0.072 um
+                                                                        around the M5 pins. No inner geometry.
+timing models            ``ddm_demux_SS.lib``,             SS, TT, FF   One corner a file. Written from the
+                         ``ddm_demux_TT.lib``,                          functional SDC without
+                         ``ddm_demux_FF.lib``                           ``set_driving_cell`` and without the
+                                                                        block's OCV derates, so the chip applies
+                                                                        its own derate. Arcs through the SRAM
+                                                                        are estimates and are marked so.
+netlist                  ``ddm_demux.v``                   n/a          No supply connections. Fill and tap
+                                                                        cells left out.
+netlist with supplies    ``ddm_demux_pg.v``                n/a          ``VDD`` and ``VSS`` connected. Fill left
+                                                                        out, tap cells kept.
+parasitics               ``ddm_demux_SS.spef``,            SS, FF       Both hold the same wires, because ASAP7
+                         ``ddm_demux_FF.spef``                          ships one set of extraction rules. No
+                                                                        file for TT.
+constraints              ``ddm_demux_func.sdc``,           func, shift  Stand-alone, one a mode. Budgets as
+                         ``ddm_demux_shift.sdc``                        plain numbers against the clock ports
+                                                                        (see Hand-off constraints).
+run records              ``runs/``, ``runs/signoff.csv``   n/a          Records of each run that decided
+                                                                        something and the figures of the last
+                                                                        whole sign-off run.
+=======================  ================================  ===========  ==========================================
+
+``make handoff-readback`` reads each view back in a fresh session of the
+router's timer. On ``route-6`` the abstract's 928 pins have 948 pin shapes,
+and every one is reachable from outside the obstructions (the raw abstract,
+before the clearances, left all 948 unreachable). Each hand-off SDC reads
+with the hand-off netlist and the SPEF of its corner without a warning or an
+error, so every object that it names exists. The worst slacks that it gives
+are under Hand-off constraints. In functional mode 20 endpoints stay
+unconstrained, the scan inputs of each chain's first flop, as under the
+sign-off SDC. ``make handoff-readback-bad`` feeds it the raw abstract and an
+SDC with a misspelt port, and fails on both, as it must.
+
+The timing models keep the SRAM's 10% derate, which stands in for the corners
+that its typical-only view lacks. They also leave out the exceptions that
+have ``-through`` or ``-to``, which makes them slightly pessimistic (the
+physical design note, Hand-off views).
+
+Known limits and estimates
+--------------------------
+
+* The SRAM's Liberty has a typical corner only. The block's sign-off derates
+  the SRAM's cell delays by 10% at each corner (0.90 early, 1.10 late),
+  beside the 5% OCV on the rest, and any figure that rests on the SRAM
+  timing is an estimate. The gather path, from the SRAM clock through
+  the band rotation into the lane registers in one cycle, depends on it and
+  on the SRAM clock pins arriving ahead of the lane registers.
+* The power and the drop are estimates for the same reason, and they rest on
+  the 6 mW added for each SRAM.
+* The drop holds only for the bump array above, with ideal supplies at its
+  feed points. Current density in the grid was not judged.
+* Sign-off's DRC deck judges a sample of the die's 10 um windows, 226 of the
+  1,128 on each run, drawn with a weight that favours windows with more
+  signal wires. Windows over the SRAM macros, which hold few signal wires,
+  are therefore seldom drawn. Further runs of the drc check with other draws
+  judged more windows, and the record *sign-off 3: closure and release 1.0*
+  gives the draws, the number of windows judged and the result. The 15 rules
+  that stock blocks also break are counted but not judged (108,146 markers in
+  ``so-full3``).
+* Margins are small. ``so-full3`` met setup at SS by 16.8 ps and hold at FF
+  by 8.2 ps, with 5% OCV and the uncertainties above. A chip derate larger
+  than the block's 5% can use them up.
+* Scan is checked for shift only, in a simulation without cell delays in
+  which each flop's output is delayed by 50 ps. There are no capture-mode
+  constraints, no test patterns and no fault coverage figure, and the SRAM
+  macros have no memory test.
+* ``ENGINES`` is 1, so a candidate completes every 288 ``core_clk`` cycles.
+  The bench measured 288 cycles for the interval and 342 from acceptance to
+  the first result beat, against goals of 288 and 360. The README gives the
+  sign-off status.
+* A candidate that waits for a tile which never comes stops the candidate
+  link, since candidates are taken in order. The source must send a tile's
+  candidates after its first beat, or at least not hold the cube stream back
+  on them.

@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Counts the distinct die windows that sign-off's DRC runs clipped, over several runs.
+
+A clip with too few shapes to place on the grid (nearly empty windows over the SRAMs) is left out, so
+the count is a lower bound.
+"""
+
+import argparse
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+MARGIN = (0.45, 0.75)
+
+
+def clip_window(path, width, height):
+    # A clip holds the window and a margin of about 0.6 um, but cells that cross it stay whole. The window
+    # is the one whose edges, moved out by the margin, the most layers end on.
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
+    boxes = [box for box in boxes if not box.empty() and box.width() < 60 and box.height() < 60]
+    if not boxes:
+        return None
+
+    def ends_on(value, boundary, outward):
+        return MARGIN[0] <= (value - boundary) * outward <= MARGIN[1]
+
+    columns = range(int(min(b.left for b in boxes) // width), int(max(b.right for b in boxes) // width) + 1)
+    rows = range(int(min(b.bottom for b in boxes) // height), int(max(b.top for b in boxes) // height) + 1)
+    scores = {}
+    for column in columns:
+        for row in rows:
+            scores[(column, row)] = sum(
+                ends_on(b.left, column * width, -1) + ends_on(b.right, (column + 1) * width, 1)
+                + ends_on(b.bottom, row * height, -1) + ends_on(b.top, (row + 1) * height, 1) for b in boxes)
+    best = max(scores.values())
+    found = [window for window, score in scores.items() if score == best]
+    return found[0] if best > 0 and len(found) == 1 else None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+    args = parser.parse_args()
+
+    width = args.die[0] / args.grid[0]
+    height = args.die[1] / args.grid[1]
+    seen = set()
+    failed = False
+    for run in args.runs:
+        clips = glob.glob(os.path.join(run, "drc", "window*.gds"))
+        if not clips:
+            print(f"{run}: no window clips")
+            failed = True
+            continue
+        windows = {}
+        unplaced = 0
+        for clip in clips:
+            window = clip_window(clip, width, height)
+            if window is None:
+                unplaced += 1
+                continue
+            column, row = window
+            if (column, row) in windows:
+                print(f"{run}: {os.path.basename(clip)} and {windows[(column, row)]} fall in one window")
+                failed = True
+            windows[(column, row)] = os.path.basename(clip)
+        new = len(set(windows) - seen)
+        seen |= set(windows)
+        print(f"{run}: {len(clips)} clips, {len(windows)} windows placed, {unplaced} not placed, "
+              f"{new} not in an earlier run, {len(seen)} of {args.grid[0] * args.grid[1]} so far")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

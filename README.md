@@ -14,8 +14,10 @@ with the fold compensated. It is one flat ASAP7 block at 1.5 GHz with sixteen
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports, registers and formats are in [doc/interface.rst](doc/interface.rst),
 the floorplan, power grid, clock trees and scan in
-[doc/physical_design.rst](doc/physical_design.rst), and the review findings
-in [doc/design_review.rst](doc/design_review.rst).
+[doc/physical_design.rst](doc/physical_design.rst), the integration notes
+(pins, clocks and budgets, resets, configuration, scan, power and the
+hand-off views) in [doc/integration.rst](doc/integration.rst), and the
+review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
@@ -36,11 +38,11 @@ The project's own checks pass on the same layout: the scan shift through all
 20 chains, the floorplan and scan check, the SLVT share, the four-state
 check, and the equivalence proof of the final netlist with scan held off.
 
-Open: the goals. The sign-off limits state the two-engine goals (interval
-144, latency 216), while `ENGINES` is 1, the count nearest the planned cell
-count, whose requirement is an interval of 288 and a latency of at most
-360. The bench measures 288 and 342. The row stands in `signoff/pending`
-until the limits follow the engine count.
+Open: the whole sign-off run under the limits that now hold the one-engine
+goals (interval 288, latency 360) and the outline (106,335 um2). A run of the
+goals alone on `route-6` passed them at 288 cycles, 342 cycles and
+106,334 um2, so the pending list is empty; the clean rebuild and whole run
+that close the block have yet to be recorded.
 
 The design is one flat level, so flat timing across a hierarchy and the
 sharing of the drop limit between levels do not apply. Figures that rest on
@@ -83,7 +85,7 @@ them.
     make place           # synthesis to detailed placement
     make                 # every result from the committed files, to GDS
     make handoff         # GDS, LEF, netlists, SPEF, Liberty per corner, SDCs
-    make own-checks      # scan shift, floorplan, SLVT share, four-state, equivalence
+    make own-checks      # four-state, floorplan, SLVT share, scan shift, equivalence, hand-off read-back
     make signoff         # a clean rebuild, the whole sign-off and the own checks
     bash .ci/run         # what CI runs
 
