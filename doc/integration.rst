@@ -392,15 +392,28 @@ bit that entered ``scan_in[i]`` ``L`` edges earlier, where ``L`` is the
 chain's flop count. The bit comes out inverted when the number of flops plus the number of
 inverters on the chain is odd. ``scripts/scan_shift.py`` (``make
 scan-shift``) traces each chain of the final netlist, prints its length and
-parity, and shifts it in the simulator. All 20 chains of ``route-5`` and
-``route-6`` pass. In the record of ``route-5`` (*scan-1: shift through every
-chain*) chain 0 has 543 flops and no inverter (odd), chain 1 has 1,276 flops
-and 64 inverters (even) and chain 19 has 1,277 flops and 12 inverters (odd).
+parity, and shifts it in the simulator. On ``route-6``, the layout of the
+hand-off views, all 20 chains pass (the record *sign-off 3: closure and
+release 1.0*):
 
-``make scan-shift`` prints each chain's length and parity for the layout it
-is run on. On ``route-6``, the layout of the hand-off views, all 20 chains
-shift their patterns through (the record *sign-off 3: closure and release
-1.0*).
+=====  ========  =====  =========  ======  =====  ========  =====  =========  ======
+chain  clock     flops  inverters  parity  chain  clock     flops  inverters  parity
+=====  ========  =====  =========  ======  =====  ========  =====  =========  ======
+0      ring_clk  543    0          odd     10     core_clk  1,276  6          even
+1      core_clk  1,276  72         even    11     core_clk  1,276  4          even
+2      core_clk  1,276  48         even    12     core_clk  1,277  8          odd
+3      core_clk  1,276  62         even    13     core_clk  1,276  32         even
+4      core_clk  1,277  20         odd     14     core_clk  1,276  84         even
+5      core_clk  1,276  24         even    15     core_clk  1,276  40         even
+6      core_clk  1,276  44         even    16     core_clk  1,277  112        odd
+7      core_clk  1,276  14         even    17     core_clk  1,276  88         even
+8      core_clk  1,277  4          odd     18     core_clk  1,276  40         even
+9      core_clk  1,276  18         even    19     core_clk  1,277  10         odd
+=====  ========  =====  =========  ======  =====  ========  =====  =========  ======
+
+A chain of odd parity passes its bits out inverted. Buffers on the chains
+(4 on chain 0, 195 to 725 on the others) add delay but do not change the
+parity.
 
 Power
 -----

@@ -33,6 +33,9 @@ so-full1           sign-off, whole     -4.3    -214.6   7.0    n/a       22    n
 route-5            GDS                 10.6    0.0      9.3    0         0     64,165  124,699  scan_shift_1.rst
 route-6            GDS                 11.0    0.0      8.2    0         0     64,072  123,659  signoff_2.rst
 so-full3           sign-off, whole     16.8    0.0      8.2    n/a       0     63,718  97,145   signoff_2.rst
+so-full4           sign-off, whole     16.8    0.0      8.2    n/a       0     63,718  97,145   signoff_3.rst
+so-rel1            sign-off, release   16.8    0.0      8.2    n/a       0     63,718  97,145   signoff_3.rst
+drc-s1 to drc-s4   sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_3.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -59,3 +62,11 @@ final DEF. The second whole sign-off run, ``so-full2``, was stopped after
 its crossings check found chain 0 ending on a synchronizer's first stage.
 ``route-6`` stitches the chains with that fixed and is the layout of the
 third whole run, ``so-full3``.
+
+``so-full4`` is ``make signoff`` with ``--record`` from a clean checkout of
+commit fdd8c5f, and ``so-rel1`` the whole run with ``--release`` from
+another clean checkout of the same commit, release 1.0. Both rebuilt
+``route-6`` bit for bit and ended in SIGNOFF PASS, with the lock judged and
+the one-engine goals in force. ``drc-s1`` to ``drc-s4`` ran the drc check
+alone on the same layout with other draws of the windows that the deck
+judges.

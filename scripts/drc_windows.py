@@ -8,6 +8,7 @@ the count is a lower bound.
 import argparse
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -42,11 +43,42 @@ def clip_window(path, width, height):
     return found[0] if best > 0 and len(found) == 1 else None
 
 
+def macro_boxes(def_path, master, size):
+    # Placed boxes of one macro master in a DEF, in um; the size is that of the N orientation.
+    units, boxes = 1000.0, []
+    place = re.compile(r"^\s*- \S+ " + re.escape(master) + r" \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)")
+    with open(def_path) as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            found = place.match(line)
+            if found:
+                x, y = int(found.group(1)) / units, int(found.group(2)) / units
+                width, height = size if found.group(3) in ("N", "S", "FN", "FS") else size[::-1]
+                boxes.append((x, y, x + width, y + height))
+    return boxes
+
+
+def covered_share(window, width, height, boxes):
+    column, row = window
+    left, bottom = column * width, row * height
+    area = 0.0
+    for x0, y0, x1, y1 in boxes:
+        dx = min(x1, left + width) - max(x0, left)
+        dy = min(y1, bottom + height) - max(y0, bottom)
+        if dx > 0 and dy > 0:
+            area += dx * dy
+    return area / (width * height)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--def", dest="def_path", help="final DEF, to say where the windows left unjudged lie")
+    parser.add_argument("--macro", default="fakeram7_256x256")
+    parser.add_argument("--macro-size", nargs=2, type=float, default=(33.25, 84.0), metavar=("WIDTH", "HEIGHT"))
     args = parser.parse_args()
 
     width = args.die[0] / args.grid[0]
@@ -75,6 +107,16 @@ def main():
         seen |= set(windows)
         print(f"{run}: {len(clips)} clips, {len(windows)} windows placed, {unplaced} not placed, "
               f"{new} not in an earlier run, {len(seen)} of {args.grid[0] * args.grid[1]} so far")
+    if args.def_path:
+        boxes = macro_boxes(args.def_path, args.macro, tuple(args.macro_size))
+        if not boxes:
+            print(f"{args.def_path}: no {args.macro} placed")
+            sys.exit(1)
+        every = [(column, row) for column in range(args.grid[0]) for row in range(args.grid[1])]
+        share = {window: covered_share(window, width, height, boxes) for window in every}
+        for name, group in (("judged", [w for w in every if w in seen]), ("not judged", [w for w in every if w not in seen])):
+            over = sum(share[w] >= 0.5 for w in group)
+            print(f"{name}: {len(group)} windows, {over} of them at least half over the {len(boxes)} macros")
     sys.exit(1 if failed else 0)
 
 

@@ -21,56 +21,75 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Not signed off. The RTL is frozen as of commit aa90570, and the die outline
-with it (461.16 x 230.58 um). The figures below come from the whole
-sign-off run `so-full3`, in both modes, on the layout `route-6` built from
-commit b0788c8 (the layout inputs have not changed since), and are recorded
-in [runs/signoff.csv](runs/signoff.csv) and [runs/](runs/). A clean
-checkout of commit 2205923 built the previous layout to the same final DEF
-bit for bit, and `make signoff` in a clean checkout of commit 8507abc ended
-in SIGNOFF OPEN (only the goals open) with every own check passing.
+Signed off: release 1.0 is commit fdd8c5f. The commits after it add only
+run records, notes and the two scripts that count DRC windows and compare
+GDS files, none of which the build reads. `make signoff` from a clean
+checkout of that commit, with the locked limits beside it so that the lock
+check was judged, ended in `SIGNOFF PASS ddm_demux: 28 passed` (run
+`so-full4`), and every own check passed. The whole run with the release
+bars, `signoff run signoff/ddm_demux.toml --release`, from a second clean
+checkout of the same commit, ended in `SIGNOFF PASS ddm_demux: 29 passed`
+(run `so-rel1`). Both checkouts rebuilt the layout `route-6` bit for bit.
+The figures below come from `so-full4` and are recorded in
+[runs/signoff.csv](runs/signoff.csv) and
+[runs/signoff_3.rst](runs/signoff_3.rst); `so-rel1` gave the same. The
+pending list (`signoff/pending`) is empty.
 
-Closed in that run: lock, size, design, structure, equiv, bench, coverage,
-placement, gatesim, mutants, rtl, crossings, lvs, grid, electrical,
-parasitics, slack, corners, drc, power, macros, exceptions, clocks,
-constrained, sdc, ir and routing (antenna, levels and faults do not apply).
-The project's own checks pass on the same layout: the scan shift through all
-20 chains, the floorplan and scan check, the SLVT share, the four-state
-check, and the equivalence proof of the final netlist with scan held off.
+Closed in those runs: lock, size, design, structure, equiv, bench,
+coverage, placement, gatesim, mutants, rtl, crossings, lvs, grid,
+electrical, parasitics, slack, corners, drc, power, macros, exceptions,
+clocks, constrained, sdc, ir, routing, goals and record (frozen, rebuilt,
+antenna, levels and faults do not apply: nothing is frozen or rebuilt, the
+kit has no antenna rules, the design is one level and no fault is listed).
+The project's own checks pass on the same layout: the four-state check, the
+floorplan and scan check, the SLVT share, the scan shift through all 20
+chains, the equivalence proof of the final netlist with scan held off, and
+the read-back of the hand-off views.
 
-Open: the whole sign-off run under the limits that now hold the one-engine
-goals (interval 288, latency 360) and the outline (106,335 um2). A run of the
-goals alone on `route-6` passed them at 288 cycles, 342 cycles and
-106,334 um2, so the pending list is empty; the clean rebuild and whole run
-that close the block have yet to be recorded.
+Open, or known limits that sign-off does not close:
+
+- DRC is judged on samples. Each run of the deck judges 226 of the die's
+  1,128 windows of about 10 um. Five draws (seeds 0 to 4) judged at least
+  505 distinct windows, with no finding; most of the 623 windows never
+  judged lie over the SRAM macros, which the draw seldom picks
+  ([runs/signoff_3.rst](runs/signoff_3.rst), DRC window coverage).
+- Figures that rest on the SRAM's typical-only model (its timing, its power
+  and the drop) are estimates. Current density in the grid is not judged.
+- Scan is checked for shift only. There are no capture-mode constraints, no
+  test patterns and no fault coverage figure.
+- The sign-off's own RTL proof left 1,208 of 79,209 compare points to
+  random cycles; the project's equivalence proof of the final netlist
+  proves every point.
+- The hand-off timing models leave out exceptions with `-through` or `-to`
+  (slightly pessimistic), and the hand-off SDC is 8.8 ps more pessimistic
+  than the sign-off SDC at hold on the outputs (see
+  [doc/integration.rst](doc/integration.rst)).
 
 The design is one flat level, so flat timing across a hierarchy and the
-sharing of the drop limit between levels do not apply. Figures that rest on
-the SRAM's typical-only model (its timing, its power and the drop) are
-estimates.
+sharing of the drop limit between levels do not apply.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 20 ps uncertainty | >= 0 ps | +16.8 ps | so-full3 |
-| hold, every corner and mode | >= 0 ps | +8.2 ps (FF) | so-full3 |
-| shift mode setup, SS, 100 MHz | >= 0 ps | +1,697 ps | so-full3 |
-| port-register skew | <= 33 ps | 20.5 ps | so-full3 |
-| clock-pin slew (TT) | <= 60 ps | 29.3 ps | so-full3 |
-| slew, SS | <= 320 ps | 288 ps | so-full3 |
-| static IR drop per rail, bump array | <= 3% | 1.88% VDD, 1.79% VSS (estimate) | so-full3 |
-| SLVT share of cells | <= 25% | 23.9% | route-6, `make slvt-share` |
-| DRC, router and deck | 0 | 0 and 0 | so-full3 |
-| signals on M1 to M7, power on M8 and M9 | | M2 to M7, M8 and M9 | so-full3 |
-| scan chains | 20, <= 1,500 flops | 543 and 1,276 to 1,277 | route-6, `make scan-shift` |
-| candidate interval | 144 (limit, two engines); 288 required at one engine | 288 cycles | so-full3 bench |
-| acceptance to first beat | 216 (limit); 360 required at one engine | 342 cycles | so-full3 bench |
-| synthesized cells (ENGINES = 1) | 172,000 | 97,145 | so-full3 |
-| die | 2:1 at 56% | 461.16 x 230.58 um, 106,334 um2, 0.560 | so-full3, `make check-floorplan` |
-| power at the workload | (estimate) | 190.9 mW, 164.1 mW of it SRAM | so-full3 |
-| line and branch coverage | 90% | 99.6%, 99.2% | so-full3 |
-| mutants caught | | 100%, control 100% | so-full3 |
+| core_clk setup, SS, 5% OCV, 20 ps uncertainty | >= 0 ps | +16.8 ps | so-full4 |
+| hold, every corner and mode | >= 0 ps | +8.2 ps (FF) | so-full4 |
+| shift mode setup, SS, 100 MHz | >= 0 ps | +1,697 ps | so-full4 |
+| port-register skew | <= 33 ps | 20.5 ps | so-full4 |
+| clock-pin slew (TT) | <= 60 ps | 29.3 ps | so-full4 |
+| slew, SS | <= 320 ps | 288 ps | so-full4 |
+| static IR drop per rail, bump array | <= 3% | 1.88% VDD, 1.79% VSS (estimate) | so-full4 |
+| SLVT share of cells | <= 25% | 23.9% | so-full4, `make slvt-share` |
+| DRC, router and deck | 0 | 0 and 0 (deck: 226 of 1,128 windows a draw, 505 over five draws) | so-full4, drc-s1 to drc-s4 |
+| signals on M1 to M7, power on M8 and M9 | | M2 to M7, M8 and M9 | so-full4 |
+| scan chains | 20, <= 1,500 flops | 543 and 1,276 to 1,277 | so-full4, `make scan-shift` |
+| candidate interval, one engine | <= 288 cycles | 288 cycles | so-full4 bench |
+| acceptance to first beat | <= 360 cycles | 342 cycles | so-full4 bench |
+| synthesized cells (ENGINES = 1) | 172,000 | 97,145 | so-full4 |
+| die | 2:1 at 56%, <= 106,335 um2 | 461.16 x 230.58 um, 106,334 um2, 0.560 | so-full4, `make check-floorplan` |
+| power at the workload | (estimate) | 190.9 mW, 164.1 mW of it SRAM | so-full4 |
+| line and branch coverage | 90% | 99.6%, 99.2% | so-full4 |
+| mutants caught | | 100%, control 100% | so-full4 |
 
 ## Building
 
@@ -85,6 +104,7 @@ them.
     make place           # synthesis to detailed placement
     make                 # every result from the committed files, to GDS
     make handoff         # GDS, LEF, netlists, SPEF, Liberty per corner, SDCs
+    make handoff-readback  # each hand-off view read back in a fresh session
     make own-checks      # four-state, floorplan, SLVT share, scan shift, equivalence, hand-off read-back
     make signoff         # a clean rebuild, the whole sign-off and the own checks
     bash .ci/run         # what CI runs
