@@ -35,7 +35,7 @@ route-6            GDS                 11.0    0.0      8.2    0         0     6
 so-full3           sign-off, whole     16.8    0.0      8.2    n/a       0     63,718  97,145   signoff_2.rst
 so-full4           sign-off, whole     16.8    0.0      8.2    n/a       0     63,718  97,145   signoff_3.rst
 so-rel1            sign-off, release   16.8    0.0      8.2    n/a       0     63,718  97,145   signoff_3.rst
-drc-s1 to drc-s4   sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_3.rst
+drc-s1 to s11      sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_3.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -67,6 +67,6 @@ third whole run, ``so-full3``.
 commit fdd8c5f, and ``so-rel1`` the whole run with ``--release`` from
 another clean checkout of the same commit, release 1.0. Both rebuilt
 ``route-6`` bit for bit and ended in SIGNOFF PASS, with the lock judged and
-the one-engine goals in force. ``drc-s1`` to ``drc-s4`` ran the drc check
+the one-engine goals in force. ``drc-s1`` to ``drc-s11`` ran the drc check
 alone on the same layout with other draws of the windows that the deck
 judges.

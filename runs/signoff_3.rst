@@ -22,10 +22,11 @@ Runs
     ``signoff run signoff/ddm_demux.toml --release -j 6`` (108 minutes),
     then ``make handoff`` and ``make handoff-readback``.
 
-``drc-s1`` to ``drc-s4``
+``drc-s1`` to ``drc-s11``
     ``signoff run signoff/ddm_demux.toml --only drc --seed N`` with its own
-    ``--out``, for N = 1 to 4, on the GDS of a third build of the same
-    sources (see DRC window coverage).
+    ``--out``, for N = 1 to 11, three cores each (two for ``drc-s6``),
+    on the GDS of a third build of the same sources (see DRC window
+    coverage).
 
 Both clean builds wrote a final DEF with MD5 1aeb8867e107d93e36409cd2883245d6,
 that of ``route-6``, so the layout judged is ``route-6`` bit for bit. The
@@ -191,6 +192,16 @@ the read-back was written: the raw abstract left all 948 pin shapes
 unreachable, and an SDC with a misspelt port (``cand_redy``) drew a warning
 while it was read. It was not run again here.
 
+CI
+--
+
+``.ci/run`` ran in a third fresh clone of fdd8c5f with an empty ``HOME``
+and an empty build folder, on this machine rather than a CI service. It
+took 36 minutes and ended ``13 passed, 0 failed``: install, model tests,
+sign-off's lock, design, bench, mutants and coverage checks, the four-state
+check, the flow from synthesis to routing, the early sign-off run, the
+flow gate, the floorplan and scan check and the equivalence proof.
+
 DRC window coverage
 -------------------
 
@@ -214,17 +225,25 @@ drc-s1     1     219                  112          337
 drc-s2     2     222                  72           409
 drc-s3     3     223                  59           468
 drc-s4     4     223                  37           505
+drc-s5     5     224                  19           524
+drc-s6     6     221                  28           552
+drc-s7     7     224                  24           576
+drc-s8     8     222                  11           587
+drc-s9     9     223                  14           601
+drc-s10    10    223                  13           614
+drc-s11    11    224                  8            622
 =========  ====  ===================  ===========  =====================
 
 Every draw passed the drc check: 0 markers in the rules that stock blocks
-do not break. The five draws judged at least 505 distinct
-windows, 45% of the die. Of the 623 windows that no draw judged, 370 lie at
-least half over the SRAM macros (432 windows of the die do), against 62 of
-the 505 that were judged.
+do not break. The twelve draws judged at least 622 distinct windows, 55% of
+the die. Of the 506 windows that no draw judged, 332 lie at least half over
+the SRAM macros (432 windows of the die do), against 100 of the 622 that
+were judged; the other 174 do not.
 
 Coverage stopped short of every window because each draw adds fewer new
-windows (225, 112, 72, 59, 37), and the windows over the SRAMs, which hold
-few signal wires, weigh far less in the draw than those over the logic, so
-reaching all of them would take many times the draws run here, each of
-about 2.5 core-hours. The windows that were never judged carry no
-finding; they are unjudged, not clean.
+windows (225, 112, 72, 59 and 37 for the first five, 8 to 14 for the last
+four), and the windows over the SRAMs, which hold few signal wires, weigh
+far less in the draw than those over the logic, so reaching all of them
+would take many times the draws run here, each of about 2.5 core-hours.
+The windows that were never judged carry no finding; they are unjudged,
+not clean.

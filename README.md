@@ -49,9 +49,9 @@ the read-back of the hand-off views.
 Open, or known limits that sign-off does not close:
 
 - DRC is judged on samples. Each run of the deck judges 226 of the die's
-  1,128 windows of about 10 um. Five draws (seeds 0 to 4) judged at least
-  505 distinct windows, with no finding; most of the 623 windows never
-  judged lie over the SRAM macros, which the draw seldom picks
+  1,128 windows of about 10 um. Twelve draws (seeds 0 to 11) judged at
+  least 622 distinct windows (55%), with no finding; 332 of the 506 windows
+  never judged lie over the SRAM macros, which the draw seldom picks
   ([runs/signoff_3.rst](runs/signoff_3.rst), DRC window coverage).
 - Figures that rest on the SRAM's typical-only model (its timing, its power
   and the drop) are estimates. Current density in the grid is not judged.
@@ -80,7 +80,7 @@ sharing of the drop limit between levels do not apply.
 | slew, SS | <= 320 ps | 288 ps | so-full4 |
 | static IR drop per rail, bump array | <= 3% | 1.88% VDD, 1.79% VSS (estimate) | so-full4 |
 | SLVT share of cells | <= 25% | 23.9% | so-full4, `make slvt-share` |
-| DRC, router and deck | 0 | 0 and 0 (deck: 226 of 1,128 windows a draw, 505 over five draws) | so-full4, drc-s1 to drc-s4 |
+| DRC, router and deck | 0 | 0 and 0 (deck: 226 of 1,128 windows a draw, 622 over twelve draws) | so-full4, drc-s1 to drc-s11 |
 | signals on M1 to M7, power on M8 and M9 | | M2 to M7, M8 and M9 | so-full4 |
 | scan chains | 20, <= 1,500 flops | 543 and 1,276 to 1,277 | so-full4, `make scan-shift` |
 | candidate interval, one engine | <= 288 cycles | 288 cycles | so-full4 bench |
