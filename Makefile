@@ -85,9 +85,11 @@ lint:
 
 # SIGN-OFF, EARLY
 EARLY_INPUT ?= $(DEF_place)
+EARLY_OUT ?= $(BUILD)/signoff/$(TOP).early
+EARLY_JOBS ?= $(THREADS)
 
 early:
-	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) -j $(THREADS)
+	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) --out $(EARLY_OUT) -j $(EARLY_JOBS)
 
 # FLOORPLAN AND SCAN TARGETS
 CHECK_FLOORPLAN_DEF ?= $(DEF_place)
@@ -98,23 +100,47 @@ check-floorplan:
 
 # FLOW GATE
 # The last database of the flow: macros, placement, supplies and routing once, then
-# setup at the slow corner and hold at the fast one in each mode.
+# setup at the slow corner and hold at the fast one in each mode. The sessions run
+# side by side and share THREADS, and their gate lines are printed in the order of
+# GATE_SESSIONS once all have ended. A session fails unless it exits cleanly and
+# prints its closing gate line.
 GATE_STAGE ?= place
 GATE_DEF ?= $(DEF_$(GATE_STAGE))
+GATE_DRC ?= $(ROUTE_DRC_REPORT)
+GATE_OUT ?= $(BUILD)/gate
+GATE_SESSIONS = func-SS func-FF shift-SS shift-FF
+GATE_THREADS ?= $(shell echo $$(( $(THREADS) / $(words $(GATE_SESSIONS)) > 1 ? $(THREADS) / $(words $(GATE_SESSIONS)) : 1 )))
 
 flow-gate:
-	@mkdir -p $(BUILD)/gate
-	@status=0; \
-	for mode in func shift; do \
-		for corner in SS FF; do \
-			layout=$$([ $$mode$$corner = funcSS ] && echo 1 || echo 0); \
-			log=$(BUILD)/gate/$$mode-$$corner.log; \
-			GATE_DEF=$(GATE_DEF) GATE_STAGE=$(GATE_STAGE) GATE_MODE=$$mode GATE_CORNER=$$corner GATE_LAYOUT=$$layout \
-			GATE_SDC=flow/constraints/$$mode.sdc GATE_DRC=$(ROUTE_DRC_REPORT) GATE_PENDING=signoff/pending \
-			GATE_OUT=$(BUILD)/gate \
-			openroad -no_init -no_splash -threads $(THREADS) -exit scripts/flow_gate.tcl > $$log 2>&1 || status=1; \
-			grep '^gate' $$log || { tail -n 20 $$log; status=1; }; \
-		done; \
+	@mkdir -p $(GATE_OUT)
+	@pids=""; \
+	for session in $(GATE_SESSIONS); do \
+		mode=$${session%-*}; \
+		corner=$${session#*-}; \
+		layout=$$([ $$session = func-SS ] && echo 1 || echo 0); \
+		GATE_DEF=$(GATE_DEF) GATE_STAGE=$(GATE_STAGE) GATE_MODE=$$mode GATE_CORNER=$$corner GATE_LAYOUT=$$layout \
+		GATE_SDC=flow/constraints/$$mode.sdc GATE_DRC=$(GATE_DRC) GATE_PENDING=signoff/pending GATE_OUT=$(GATE_OUT) \
+		openroad -no_init -no_splash -threads $(GATE_THREADS) -exit scripts/flow_gate.tcl > $(GATE_OUT)/$$session.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	set -- $$pids; \
+	for session in $(GATE_SESSIONS); do \
+		wait $$1; \
+		result=$$?; \
+		shift; \
+		mode=$${session%-*}; \
+		corner=$${session#*-}; \
+		log=$(GATE_OUT)/$$session.log; \
+		grep '^gate' $$log; \
+		if ! grep -q "^gate $$mode $$corner: [0-9][0-9]* failed$$" $$log; then \
+			echo "gate $$mode $$corner: FAIL, the session ended (exit $$result) before its last gate line; the end of $$log:"; \
+			tail -n 20 $$log; \
+			status=1; \
+		elif [ $$result -ne 0 ]; then \
+			echo "gate $$mode $$corner: exit $$result"; \
+			status=1; \
+		fi; \
 	done; \
 	exit $$status
 
