@@ -13,6 +13,7 @@ export FLOW_HOME
 
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
+include eco/eco1.mk
 
 # FLOW RESULTS
 # The flow include may set any of these first.
@@ -30,7 +31,7 @@ FINAL_DEF ?= $(FLOW_RESULTS)/final.def
 ROUTE_DRC_REPORT ?= $(FLOW_RESULTS)/route_drc.rpt
 
 # DESIGN FILES
-design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(or $(2),design.json)")); print(" ".join($(1)))')
 RTL_FILES := $(call design,d["files"])
 BENCH_TOP := $(call design,[d["bench"]["top"]])
 BENCH_FILES := $(call design,d["bench"]["files"])
@@ -39,7 +40,10 @@ SIM_SOURCES = $(MACRO_MODELS) $(RTL_FILES)
 
 .PHONY: all model-test bench xprop lint early check-floorplan flow-gate equiv slvt-share own-checks signoff ci clean
 
-all: model-test bench xprop $(FLOW_FINAL) equiv
+# The release 1.0 bench fails in the four-state simulator, since it drives the resets only from 1 ns and
+# the RTL's assertions see them unknown at the first clock edge. Its testbench is frozen, so the default
+# build runs the release 1.1 bench, whose patch drives them from the start.
+all: model-test eco1-model-test eco1-bench xprop eco1-xprop $(FLOW_FINAL) equiv eco1 eco1-equiv
 
 # MODEL
 # Exit 5 means that no test was collected, which fails like any other.
@@ -49,25 +53,30 @@ model-test:
 	exit $$status
 
 # BENCH
-# Each run of design.json's bench, in the four-state simulator. A run passes when
-# it exits cleanly, prints no BENCH FAIL and its last BENCH line is BENCH PASS.
+# Each run of a design description's bench, in the four-state simulator. A run passes
+# when it exits cleanly, prints no BENCH FAIL and its last BENCH line is BENCH PASS.
+# Arguments: the design description, its sources and the output folder.
+define bench-recipe
+@mkdir -p $(3)
+@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(1)"))["bench"]["plusargs"]))' > $(3)/runs.txt
+@failed=0; \
+while read -r args; do \
+	name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	log=$(3)/$$name.log; \
+	if $(SIM) --top $(BENCH_TOP) $(2) $$args +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 \
+		&& ! grep -q 'BENCH FAIL' $$log \
+		&& [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "pass $$name"; \
+	else \
+		echo "FAIL $$name, see $$log"; \
+		failed=$$((failed + 1)); \
+	fi; \
+done < $(3)/runs.txt; \
+test $$failed -eq 0
+endef
+
 bench:
-	@mkdir -p $(BUILD)/bench
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/bench/runs.txt
-	@failed=0; \
-	while read -r args; do \
-		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
-		log=$(BUILD)/bench/$$name.log; \
-		if $(SIM) --top $(BENCH_TOP) $(SIM_SOURCES) $(BENCH_FILES) $$args +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 \
-			&& ! grep -q 'BENCH FAIL' $$log \
-			&& [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ]; then \
-			echo "pass $$name"; \
-		else \
-			echo "FAIL $$name, see $$log"; \
-			failed=$$((failed + 1)); \
-		fi; \
-	done < $(BUILD)/bench/runs.txt; \
-	test $$failed -eq 0
+	$(call bench-recipe,design.json,$(SIM_SOURCES) $(BENCH_FILES),$(BUILD)/bench)
 
 # FOUR-STATE CHECK
 xprop:
@@ -208,16 +217,22 @@ signoff/bumps.toml: scripts/bump_sources.py
 	$(PYTHON) $< > $@
 
 # SIGN-OFF
-# From a clean build to GDS, then the whole sign-off run and the own checks. Only
-# SIGNOFF PASS with every own check passing is a sign-off.
+# From a clean build to the release 1.0 GDS, then the ECO of each later release on it, the whole sign-off
+# run on the configuration of the last release and the own checks on its layout. Only SIGNOFF PASS with
+# every own check passing is a sign-off. SIGNOFF_CONFIG=ddm_demux SIGNOFF_CHECKS=own-checks signs off
+# release 1.0 itself.
+SIGNOFF_CONFIG ?= $(TOP)_eco1
+SIGNOFF_CHECKS ?= eco1-own-checks
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) $(FLOW_FINAL)
+	$(MAKE) eco1
 	@mkdir -p $(BUILD)
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	verdict=$$(tail -n 1 $(BUILD)/signoff.log); \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
 	echo "$$verdict"; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	exit $$status
@@ -228,7 +243,7 @@ ci:
 
 clean:
 	rm -rf $(FLOW_DIR) $(BUILD)/bench $(BUILD)/xprop $(BUILD)/lint $(BUILD)/gate $(BUILD)/equiv $(BUILD)/equiv-netlist \
-		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff.log
+		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco1 $(BUILD)/signoff.log $(ECO1)
 
 print-%:
 	@echo '$($*)'

@@ -1,6 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
 set stage $::env(GATE_STAGE)
+set routed [expr {$stage in {route final}}]
 set mode $::env(GATE_MODE)
 set corner $::env(GATE_CORNER)
 set failures 0
@@ -107,7 +108,7 @@ if {$::env(GATE_LAYOUT)} {
     gate supply_nets [llength $bare_supplies] "[llength $bare_supplies] supply nets without grid wires [join $bare_supplies {, }]"
 
     # ROUTING
-    if {$stage eq "route"} {
+    if {$routed} {
         set unrouted 0
         foreach net [$block getNets] {
             if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -143,7 +144,7 @@ source $rc_file
 # A routed stage is timed on wires extracted here; placement estimates of routed
 # clock wires read far too pessimistic. The timer takes the extraction only
 # once it has been written and read back as SPEF.
-if {$stage eq "route"} {
+if {$routed} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     set spef $::env(GATE_OUT)/$mode-$corner.spef
     write_spef $spef
