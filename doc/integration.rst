@@ -13,6 +13,27 @@ is in the specification (*Mayhaw-DDM specification*), the ports and registers
 in the interface note (*Mayhaw-DDM interface*) and the layout in the physical
 design note (*Mayhaw-DDM physical design*).
 
+Releases
+--------
+
+Each release after 1.0 is an ECO on the routed release 1.0 layout. Its
+ports, pins and pin order, outline, clock tree and placed cells are those of
+release 1.0, so the floorplan, the budgets and the bump array below hold for
+every release, and only the views are written again.
+
+=======  =========================================================================
+release  what changed for the integrator
+=======  =========================================================================
+1.0      First hand-off.
+1.1      ``DROPPED`` and ``FRAME_ERRORS`` saturate at 0xFFFF until a core reset,
+         where release 1.0 wraps them modulo 2^16. Software that polls them must
+         read 0xFFFF as 65,535 losses or more. No port, pin, timing budget or
+         other register changes. The views come from the ECO's database
+         (``make eco1-handoff``, in ``build/eco1/handoff``).
+=======  =========================================================================
+
+The README names the commit of each release.
+
 Pins
 ----
 
@@ -474,14 +495,19 @@ and the chip's drop from its bumps down to the M9 straps adds to it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout to ``build/flow/handoff``
-(``flow/flow.mk``, target ``handoff``). It fails if any view is missing or
-empty and lists their sizes in ``manifest.txt``. Each timing model is written
-in a session with only its corner loaded.
+``make handoff`` writes the views of the release 1.0 layout to
+``build/flow/handoff`` (``flow/flow.mk``, target ``handoff``), and ``make
+eco1-handoff`` writes those of release 1.1 from the ECO's layout to
+``build/eco1/handoff`` with the same rules. Each fails if any view is missing
+or empty and lists their sizes in ``manifest.txt``. Each timing model is
+written in a session with only its corner loaded.
 
-The views are those of layout ``route-6``. A clean checkout of the release
-commit rebuilds that layout exactly and writes the views from it (the record
-*sign-off 3: closure and release 1.0*).
+Release 1.0's views are those of layout ``route-6``. A clean checkout of the
+release commit rebuilds that layout exactly and writes the views from it (the
+record *sign-off 3: closure and release 1.0*). Release 1.1's are those of
+layout ``eco1-1``, which is ``route-6`` with the ECO's 42 cells and 108 nets
+routed again (the record *ECO 1: saturating loss counters*). The scan chains
+are the same in both.
 
 =======================  ================================  ===========  ==========================================
 view                     file                              corners      what it leaves in or out

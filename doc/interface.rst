@@ -142,17 +142,22 @@ address  name                type  reset       contents
 0x20+m   ``BEAM_STEP[m]``    RW    0x0000      beam phase step of transmitter ``m`` (shadow)
 0x30     ``COMMITS``         RO    0x0000      commits applied since the core reset
 0x31     ``RESULTS``         RO    0x0000      result packets sent, modulo 2^16
-0x32     ``DROPPED``         RO    0x0000      candidates dropped for a lost tile
-0x33     ``FRAME_ERRORS``    RO    0x0000      tiles dropped for an early or missing ``cube_tlast``
+0x32     ``DROPPED``         RO    0x0000      candidates dropped for a lost tile, held at 0xFFFF
+0x33     ``FRAME_ERRORS``    RO    0x0000      tiles dropped for an early or missing ``cube_tlast``,
+                                               held at 0xFFFF
 0x34     ``FLAGS``           RO    0x0000      [0] ``pattern_refused``; [1] applied ``enable``;
                                                [2] commit busy on the ring side
 =======  ==================  ====  ==========  ===========================================================
 
 The reset pattern is ``p_m = m`` and empty slots 6 and 7. Unused bits read 0.
-The counters wrap modulo 2^16, and a core reset clears them and
-``pattern_refused``. Status registers
-0x30 to 0x34 show the core's last status transfer, a few microseconds old at
-most; 0x34 bit 2 is live.
+``COMMITS`` and ``RESULTS`` wrap modulo 2^16, so software can take differences
+of two readings. The loss counters ``DROPPED`` and ``FRAME_ERRORS`` saturate:
+once a counter reads 0xFFFF it holds that value through further losses, so a
+reader that polls seldom never sees a small count after many losses. Release
+1.0 wrapped the loss counters modulo 2^16 as well, and release 1.1 changed
+only that. A core reset clears all four counters and ``pattern_refused``.
+Status registers 0x30 to 0x34 show the core's last status transfer, a few
+microseconds old at most; 0x34 bit 2 is live.
 
 Where requests meet
 -------------------

@@ -455,6 +455,41 @@ the input drivers.
   handoff-readback-bad`` gives it the raw abstract and an SDC with a
   misspelt port, and both must fail.
 
+ECO flow
+--------
+
+A release after 1.0 changes the routed release 1.0 database by a script and
+never runs the flow again, so every start cell, wire and scan chain that the
+change does not need stays as it was. ``make eco1`` builds ECO 1 (release
+1.1) on top of the release 1.0 build (``eco/eco1.mk``).
+
+* The patches in ``eco/eco1`` go onto a copy of the frozen sources in
+  ``build/eco1/src`` (``scripts/eco_source.py``), which must take them
+  exactly, without fuzz or offset. The copy is synthesized alone, and the
+  ECO's final netlist is proved against that copy's RTL. The layout does not
+  use that synthesis.
+* ``flow/scripts/eco1.tcl`` reads the release's final database and finds
+  the counter registers, their D pins and QN nets, and the core reset by
+  name. New cells take names that start with ``u_eco1_``, and their output
+  nets the same names without ``u_``.
+* Each new cell starts at the mean of its input drivers and its loads. The
+  fillers within 3 um of those places come out, every start cell is locked,
+  and the legalizer moves only the new cells into the freed sites. The
+  fillers that no new cell covers go back under their own names and places,
+  and new fillers (``ECO1_FILLER_*``) close what is left of the gaps.
+* The router's incremental mode follows the edits. The wires of every start
+  net whose pins changed are taken out, and the router lays them and the new
+  nets again. Every other wire stays as it was.
+* The GDS comes from the same merge as the release's. The hand-off views,
+  the flow gate and the own checks run on the ECO's database with the
+  release's rules (``eco1-handoff``, ``eco1-gate``, ``eco1-own-checks``).
+* Sign-off judges the ECO with its own configuration
+  (``signoff/ddm_demux_eco1.toml``). It takes the same limits, and its
+  ``[frozen]`` table holds ports, pins, pin order, outline, clock tree and
+  placement to the release 1.0 layout, with goals that bound the cells added
+  and the nets routed again. The record *ECO 1: saturating loss counters*
+  gives the change and its figures.
+
 Hierarchy
 ---------
 

@@ -26,6 +26,14 @@ The RTL is frozen as of commit aa90570, with the die outline of 461.16 x
 from a report, a review finding or a failing test, and the commit that
 makes it names that reason.
 
+Release 1.0 (commit fdd8c5f) was handed over, and its RTL and testbench no
+longer change. A later release changes the function only as an ECO. Its RTL,
+model and testbench changes are patches in ``eco/``, which make applies to a
+copy of the sources, and its layout is the routed release 1.0 database edited
+by a script (the physical design note, *Mayhaw-DDM physical design*). Release
+1.1 (ECO 1) makes the loss counters ``DROPPED`` and ``FRAME_ERRORS`` saturate
+at 0xFFFF, where release 1.0 wrapped them modulo 2^16. Nothing else differs.
+
 Function
 --------
 
