@@ -14,3 +14,18 @@ ddm_demux,setup_slack_ns,0.016837
 ddm_demux,synth_cells,97145
 ddm_demux,timed_endpoints,109002
 ddm_demux,wire_length_um,1.36401e+06
+ddm_demux_eco1,bench_candidate_interval,288
+ddm_demux_eco1,bench_idle_latency,342
+ddm_demux_eco1,cell_area_um2,19033.7
+ddm_demux_eco1,core_area_um2,103853
+ddm_demux_eco1,die_area_um2,106334
+ddm_demux_eco1,excepted_endpoints,1240
+ddm_demux_eco1,exceptions,32
+ddm_demux_eco1,hold_slack_ns,0.008242
+ddm_demux_eco1,max_delays_ns,10.6667
+ddm_demux_eco1,period_ns,0.6667
+ddm_demux_eco1,power_mw,190.891
+ddm_demux_eco1,setup_slack_ns,0.016837
+ddm_demux_eco1,synth_cells,96246
+ddm_demux_eco1,timed_endpoints,109002
+ddm_demux_eco1,wire_length_um,1.36419e+06

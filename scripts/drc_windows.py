@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--def", dest="def_path", help="final DEF, to say where the windows left unjudged lie")
     parser.add_argument("--macro", default="fakeram7_256x256")
     parser.add_argument("--macro-size", nargs=2, type=float, default=(33.25, 84.0), metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--box", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="an area in um, such as an ECO's cells, whose windows must all be judged")
     args = parser.parse_args()
 
     width = args.die[0] / args.grid[0]
@@ -117,6 +119,14 @@ def main():
         for name, group in (("judged", [w for w in every if w in seen]), ("not judged", [w for w in every if w not in seen])):
             over = sum(share[w] >= 0.5 for w in group)
             print(f"{name}: {len(group)} windows, {over} of them at least half over the {len(boxes)} macros")
+    if args.box:
+        x0, y0, x1, y1 = args.box
+        inside = [(column, row) for column in range(int(x0 // width), int(x1 // width) + 1)
+                  for row in range(int(y0 // height), int(y1 // height) + 1)]
+        missed = [window for window in inside if window not in seen]
+        print(f"box {x0} {y0} {x1} {y1}: windows {inside}, {len(inside) - len(missed)} judged"
+              + (f", not judged {missed}" if missed else ""))
+        failed = failed or bool(missed)
     sys.exit(1 if failed else 0)
 
 
