@@ -244,3 +244,16 @@ eco1-timing: $(ECO1_RESULTS)/final.odb
 		grep '^timing:' $(ECO1_LOGS)/timing_$${layout}_$${mode}_$$corner.log | grep -v 'D pins' || status=1; \
 	done; done; done; \
 	exit $$status
+
+# PICTURES
+# The README's picture is redrawn from the ECO's layout, and the record's from the area of its cells.
+.PHONY: eco1-pictures
+
+eco1-pictures: $(ECO1_FINAL_DEF) flow/scripts/picture.tcl flow/scripts/eco_picture.tcl
+	@mkdir -p $(ECO1_LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_FINAL_DEF) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_DENSITY=false \
+		PICTURE_RESOLUTION=0.6 $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl > $(ECO1_LOGS)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_FINAL_DEF) PICTURE_PNG=$(abspath runs/eco_1.png) PICTURE_PREFIX=u_eco1_ \
+		$(OPENROAD) -no_splash -exit flow/scripts/eco_picture.tcl > $(ECO1_LOGS)/eco_picture.log 2>&1 \
+		|| { tail -n 20 $(ECO1_LOGS)/eco_picture.log; exit 1; }
+	grep '^picture' $(ECO1_LOGS)/eco_picture.log
