@@ -2,6 +2,9 @@
 # eqcheck refuses inputs in its working folder and paths through a symbolic link,
 # so it runs in the real build folder with its inputs one level below.
 EQUIV_DIR = $(BUILD)/equiv
+# The RTL and the synthesis hints of the design proved; an ECO gives those of its patched copy.
+EQUIV_RTL = $(RTL_FILES)
+EQUIV_HINTS = $(SYNTH_DIR)/stages
 EQUIV_BUDGET_S ?= 1800
 EQUIV_LIBS := $(shell echo 'source flow/settings.tcl; puts [join $$libs(SS)]' | tclsh 2>/dev/null)
 
@@ -9,7 +12,7 @@ EQUIV_REF = gatesyn ref --top $(TOP) --threads $(THREADS) \
 	$(addprefix --lib ,$(EQUIV_LIBS)) \
 	--blackbox fakeram7_256x256 --remove-port scan_out \
 	-o $(EQUIV_DIR)/in/ref.v \
-	$(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.sv $(RTL_FILES)
+	$(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.sv $(EQUIV_RTL)
 
 comma := ,
 empty :=
@@ -46,7 +49,7 @@ define equiv-recipe
 @rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 @$(EQUIV_REF) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 @$(PYTHON) scripts/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --top $(TOP) --port scan_out
-@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+@cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 @printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 @cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	grep 'Verdict' run.log | tail -n 1 | sed 's/.*Verdict/Verdict/'; \
