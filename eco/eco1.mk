@@ -105,6 +105,68 @@ eco1-equiv: EQUIV_HINTS = $(ECO1_SYNTH_DIR)/stages
 eco1-equiv: $(ECO1_NETLIST) $(ECO1_SYNTH_NETLIST)
 	$(equiv-recipe)
 
+# COUNTER RUNS
+# The patched bench's saturation run must pass on the patched RTL and fail on a
+# loss counter on the release 1.0 RTL, whose counters wrap. On two copies whose
+# DROPPED or FRAME_ERRORS stops at 0xFFFE it must fail on that register alone.
+ECO1_BAD = $(ECO1)/bad
+ECO1_SATURATION = $(call design,[run for run in d["bench"]["plusargs"] if run.startswith("+test=saturation ")],$(ECO1_DESIGN))
+ECO1_MUTANT_RTL = $(subst $(ECO1_SRC)/rtl/,$(ECO1_BAD)/$(1)/rtl/,$(ECO1_RTL))
+
+# The wrap run takes RESULTS and COMMITS past 0xFFFF with real packets and commits.
+# At about 25 M core cycles it is too long for the sign-off bench, so only this
+# target runs it.
+ECO1_WRAP = $(ECO1)/wrap
+ECO1_WRAP_RUN = +test=wrap +seed=12
+
+.PHONY: eco1-bench-bad eco1-wrap
+
+eco1-bench-bad: $(ECO1_DESIGN)
+	@test -n "$(ECO1_SATURATION)" || { echo "eco1-bench-bad: no saturation run in $(ECO1_DESIGN)"; exit 1; }
+	@rm -rf $(ECO1_BAD) && mkdir -p $(ECO1_BAD)
+	@for counter in dropped frame_errors; do \
+		mkdir -p $(ECO1_BAD)/$$counter && cp -r $(ECO1_SRC)/rtl $(ECO1_BAD)/$$counter/rtl || exit 1; \
+		sed -i "s/$$counter != 16'hFFFF/$$counter != 16'hFFFE/" $(ECO1_BAD)/$$counter/rtl/ddm_cfg_cdc.sv; \
+		test "$$(diff $(ECO1_SRC)/rtl/ddm_cfg_cdc.sv $(ECO1_BAD)/$$counter/rtl/ddm_cfg_cdc.sv | grep -c '^>')" = 1 \
+			&& grep -q "$$counter != 16'hFFFE" $(ECO1_BAD)/$$counter/rtl/ddm_cfg_cdc.sv \
+			|| { echo "eco1-bench-bad: the $$counter compare is not in $(ECO1_SRC)/rtl/ddm_cfg_cdc.sv"; exit 1; }; \
+	done
+	@run() { \
+		log=$(ECO1_BAD)/$$1.log; shift; \
+		if $(SIM) --top $(BENCH_TOP) "$$@" $(ECO1_SATURATION) +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 \
+			&& ! grep -q 'BENCH FAIL' $$log \
+			&& [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo pass; \
+		else \
+			registers=$$(grep 'BENCH FAIL' $$log | grep -o 'register 3[23] ' | grep -o '3[23]' | sort -u | paste -sd ' '); \
+			echo "fail on register $${registers:-none}"; \
+		fi; \
+	}; \
+	patched=$$(run patched $(MACRO_MODELS) $(ECO1_RTL) $(ECO1_BENCH_FILES)); \
+	release=$$(run release $(MACRO_MODELS) $(RTL_FILES) $(ECO1_BENCH_FILES)); \
+	dropped=$$(run dropped $(MACRO_MODELS) $(call ECO1_MUTANT_RTL,dropped) $(ECO1_BENCH_FILES)); \
+	frame_errors=$$(run frame_errors $(MACRO_MODELS) $(call ECO1_MUTANT_RTL,frame_errors) $(ECO1_BENCH_FILES)); \
+	echo "patched RTL: $$patched"; \
+	echo "release 1.0 RTL: $$release"; \
+	grep -m 1 'BENCH FAIL' $(ECO1_BAD)/release.log || true; \
+	echo "DROPPED stopping at 0xFFFE: $$dropped"; \
+	grep -m 1 'BENCH FAIL' $(ECO1_BAD)/dropped.log || true; \
+	echo "FRAME_ERRORS stopping at 0xFFFE: $$frame_errors"; \
+	grep -m 1 'BENCH FAIL' $(ECO1_BAD)/frame_errors.log || true; \
+	[ "$$patched" = pass ] && [ "$$release" != "fail on register none" ] && [ "$$release" != pass ] \
+		&& [ "$$dropped" = "fail on register 32" ] && [ "$$frame_errors" = "fail on register 33" ]
+
+eco1-wrap: $(ECO1_DESIGN)
+	@mkdir -p $(ECO1_WRAP)
+	@log=$(ECO1_WRAP)/wrap.log; \
+	start=$$(date +%s); \
+	$(SIM) --top $(BENCH_TOP) $(MACRO_MODELS) $(ECO1_RTL) $(ECO1_BENCH_FILES) $(ECO1_WRAP_RUN) \
+		+period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+	status=$$?; \
+	echo "wrap run: $$(( $$(date +%s) - start )) s in the simulator, log $$log"; \
+	grep -E 'commits in|packets for|BENCH' $$log | head -n 25; \
+	test $$status -eq 0 && ! grep -q 'BENCH FAIL' $$log && [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ]
+
 # HAND-OFF VIEWS
 # The release's rules write the views from the ECO's database. The ECO's final database and GDS come from
 # the rules above, so the inner make must not look for the release's stages behind them.
