@@ -36,6 +36,12 @@ so-full3           sign-off, whole     16.8    0.0      8.2    n/a       0     6
 so-full4           sign-off, whole     16.8    0.0      8.2    n/a       0     63,718  97,145   signoff_3.rst
 so-rel1            sign-off, release   16.8    0.0      8.2    n/a       0     63,718  97,145   signoff_3.rst
 drc-s1 to s11      sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_3.rst
+eco1-1             ECO, GDS            16.8    0.0      8.2    n/a       0     63,722  123,701  eco_1.rst
+so-eco-rec         sign-off, figures   16.8    0.0      8.2    n/a       n/a   63,722  96,246   eco_1.rst
+so-eco-drc, -s1    sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      eco_1.rst
+so-eco1            sign-off, whole     16.8    0.0      8.2    n/a       0     63,722  96,246   eco_1.rst
+so-eco1-rel        sign-off, release   16.8    0.0      8.2    n/a       0     63,722  96,246   eco_1.rst
+so-eco1-own        own checks          n/a     n/a      n/a    n/a       n/a   n/a     n/a      eco_1.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -70,3 +76,14 @@ another clean checkout of the same commit, release 1.0. Both rebuilt
 the one-engine goals in force. ``drc-s1`` to ``drc-s11`` ran the drc check
 alone on the same layout with other draws of the windows that the deck
 judges.
+
+``eco1-1`` is ``route-6`` with ECO 1 (release 1.1): 42 cells added and 108
+nets routed again by the router's incremental mode, with no overflow count
+since no global route of the whole die ran. Its worst setup and hold are
+those of the flow gate on the final layout, and its cells are the placed
+ones without taps and fill. The sign-off rows of the ECO count the cells
+of the patched copy's synthesis, which the layout does not use.
+``so-eco1`` and ``so-eco1-rel`` are the whole run and the release run of
+the ECO's configuration from clean checkouts of commit 9749c68, and
+``so-eco1-own`` the own checks on a clean checkout of commit f7876a5,
+after the rule that spoiled the own checks of ``so-eco1`` was fixed.
