@@ -288,8 +288,13 @@ clone with an empty home, were made:
   (errno 28), when several clean checkouts had filled the build disk, and
   every later step failed on its missing inputs. It does not count either.
   The builds of old runs were then removed.
-* Commit f7876a5: started once the disk was cleared, and not ended when
-  this record was written.
+* Commit f7876a5, started once the disk was cleared: 21 passed, 0 failed,
+  in 38.9 minutes beside a whole sign-off run at eight jobs, with the
+  release's and the ECO's final DEF digests as above and the release's
+  floorplan read from the release's own synthesis. Its function checks
+  took 1,186 s and the group of checks on the layouts 904 s, most of it the
+  early run with one job (four threads in all here; CI's twelve give it
+  four jobs).
 
 What was not run or not closed
 ------------------------------

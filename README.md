@@ -76,10 +76,10 @@ read-back of the release 1.1 hand-off views, and the wrap run, which takes
 CI (`.ci/run`) runs the function checks on the patched copy, the flow to
 detailed routing, the ECO on it and the checks on both layouts. It leaves
 out the whole sign-off of the routed layouts, the scan shift, the hand-off
-views and the wrap run, which `make signoff` covers. Of the local runs of
-`.ci/run` made for release 1.1, none counts yet: one rebuilt the release
-behind its checks (the fault above), one ran out of disk, and the run of
-f7876a5 had not ended at this commit ([runs/eco_1.rst](runs/eco_1.rst), CI).
+views and the wrap run, which `make signoff` covers. A local run of
+`.ci/run` on f7876a5 in a fresh clone with an empty home passed (21
+passed, 0 failed, 39 minutes at four threads beside a sign-off run); two
+earlier local runs do not count ([runs/eco_1.rst](runs/eco_1.rst), CI).
 
 Open, or known limits that sign-off does not close:
 
