@@ -4,6 +4,7 @@ set stage $::env(GATE_STAGE)
 set routed [expr {$stage in {route final}}]
 set mode $::env(GATE_MODE)
 set corner $::env(GATE_CORNER)
+set signoff_name $::env(GATE_NAME)    ;# the sign-off name whose pending rows apply
 set failures 0
 
 proc gate {name count detail {allowed 0}} {
@@ -126,7 +127,7 @@ if {$::env(GATE_LAYOUT)} {
             set report [open $::env(GATE_DRC)]
             set violations [regexp -all -line {^\s*violation type:} [read $report]]
             close $report
-            gate router_drc $violations "$violations violations in $::env(GATE_DRC)" [listed ddm_demux:routing:rules/*]
+            gate router_drc $violations "$violations violations in $::env(GATE_DRC)" [listed $signoff_name:routing:rules/*]
         }
     }
 }
@@ -161,7 +162,7 @@ if {$corner eq "SS"} {
     set slack [sta::worst_slack -min]
 }
 set slack_ps [format %.1f $slack]
-gate slack_$check [expr {$slack < 0}] "worst $check slack $slack_ps ps at $stage" [listed "ddm_demux:slack:$check/$mode/$corner"]
+gate slack_$check [expr {$slack < 0}] "worst $check slack $slack_ps ps at $stage" [listed "$signoff_name:slack:$check/$mode/$corner"]
 
 puts "gate $mode $corner: $failures failed"
 exit [expr {$failures > 0}]
