@@ -14,6 +14,9 @@ export FLOW_HOME
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
 include eco/eco1.mk
+include flow/g1600/g1600.mk
+include flow/g1600/handoff.mk
+include flow/g1600/insertion.mk
 
 # FLOW RESULTS
 # The flow include may set any of these first.
@@ -118,6 +121,9 @@ GATE_DEF ?= $(DEF_$(GATE_STAGE))
 GATE_DRC ?= $(ROUTE_DRC_REPORT)
 GATE_OUT ?= $(BUILD)/gate
 GATE_SESSIONS = func-SS func-FF shift-SS shift-FF
+GATE_SDC_func ?= $(FUNC_SDC)
+GATE_SDC_shift ?= $(SHIFT_SDC)
+GATE_NAME ?= $(TOP)
 GATE_THREADS ?= $(shell echo $$(( $(THREADS) / $(words $(GATE_SESSIONS)) > 1 ? $(THREADS) / $(words $(GATE_SESSIONS)) : 1 )))
 
 flow-gate:
@@ -127,8 +133,9 @@ flow-gate:
 		mode=$${session%-*}; \
 		corner=$${session#*-}; \
 		layout=$$([ $$session = func-SS ] && echo 1 || echo 0); \
+		sdc=$$([ $$mode = func ] && echo $(GATE_SDC_func) || echo $(GATE_SDC_shift)); \
 		GATE_DEF=$(GATE_DEF) GATE_STAGE=$(GATE_STAGE) GATE_MODE=$$mode GATE_CORNER=$$corner GATE_LAYOUT=$$layout \
-		GATE_SDC=flow/constraints/$$mode.sdc GATE_DRC=$(GATE_DRC) GATE_PENDING=signoff/pending GATE_OUT=$(GATE_OUT) \
+		GATE_SDC=$$sdc GATE_DRC=$(GATE_DRC) GATE_PENDING=signoff/pending GATE_NAME=$(GATE_NAME) GATE_OUT=$(GATE_OUT) \
 		openroad -no_init -no_splash -threads $(GATE_THREADS) -exit scripts/flow_gate.tcl > $(GATE_OUT)/$$session.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
@@ -217,24 +224,42 @@ signoff/bumps.toml: scripts/bump_sources.py
 	$(PYTHON) $< > $@
 
 # SIGN-OFF
-# From a clean build to the release 1.0 GDS, then the ECO of each later release on it, the whole sign-off
-# run on the configuration of the last release and the own checks on its layout. Only SIGNOFF PASS with
-# every own check passing is a sign-off. SIGNOFF_CONFIG=ddm_demux SIGNOFF_CHECKS=own-checks signs off
-# release 1.0 itself.
-SIGNOFF_CONFIG ?= $(TOP)_eco1
-SIGNOFF_CHECKS ?= eco1-own-checks
+# From a clean build: release 1.0 to GDS and the ECO of release 1.1 on it, beside the 1.6 GHz grade from
+# synthesis to GDS. The whole sign-off run then judges release 1.1 and the grade side by side, and the own
+# checks run on both layouts. Only SIGNOFF PASS on every configuration, with every own check passing, is a
+# sign-off. SIGNOFF_CONFIGS=ddm_demux signs off release 1.0 alone.
+SIGNOFF_CONFIGS ?= $(TOP)_eco1 $(TOP)_1600
+SIGNOFF_CHECKS_$(TOP) = own-checks
+SIGNOFF_CHECKS_$(TOP)_eco1 = eco1-own-checks
+SIGNOFF_CHECKS_$(TOP)_1600 = g1600-own-checks
+SIGNOFF_LAYOUTS_$(TOP) = $(FLOW_FINAL)
+SIGNOFF_LAYOUTS_$(TOP)_eco1 = eco1
+SIGNOFF_LAYOUTS_$(TOP)_1600 = g1600
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) $(FLOW_FINAL)
-	$(MAKE) eco1
+	$(MAKE) -j $(words $(SIGNOFF_CONFIGS)) $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_LAYOUTS_$(config))))
 	@mkdir -p $(BUILD)
-	@status=0; \
-	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
-	verdict=$$(tail -n 1 $(BUILD)/signoff.log); \
-	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
-	echo "$$verdict"; \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	@for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-$$config.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		case $$config in \
+		$(TOP)) checks="$(SIGNOFF_CHECKS_$(TOP))" ;; \
+		$(TOP)_eco1) checks="$(SIGNOFF_CHECKS_$(TOP)_eco1)" ;; \
+		$(TOP)_1600) checks="$(SIGNOFF_CHECKS_$(TOP)_1600)" ;; \
+		*) echo "signoff: no own checks for $$config"; exit 1 ;; \
+		esac; \
+		$(MAKE) --no-print-directory $$checks > $(BUILD)/own-checks-$$config.log 2>&1 || status=1; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "$$config: $$(tail -n 1 $(BUILD)/own-checks-$$config.log)"; \
+		verdict=$$(tail -n 1 $(BUILD)/signoff-$$config.log); \
+		echo "$$verdict"; \
+		case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
 	exit $$status
 
 # CI
@@ -243,7 +268,8 @@ ci:
 
 clean:
 	rm -rf $(FLOW_DIR) $(BUILD)/bench $(BUILD)/xprop $(BUILD)/lint $(BUILD)/gate $(BUILD)/equiv $(BUILD)/equiv-netlist \
-		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco1 $(BUILD)/signoff.log $(ECO1)
+		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco1 $(BUILD)/signoff/$(TOP)_1600 \
+		$(BUILD)/signoff.log $(BUILD)/signoff-*.log $(BUILD)/own-checks-*.log $(ECO1) $(G1600)
 
 print-%:
 	@echo '$($*)'
