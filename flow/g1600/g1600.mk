@@ -13,11 +13,12 @@ G1600_LOGS = $(G1600)/logs
 G1600_FINAL_DEF = $(G1600_RESULTS)/final.def
 G1600_FINAL_GDS = $(G1600_RESULTS)/final.gds
 G1600_SETTINGS = flow/g1600/settings.tcl
-G1600_COMMON = flow/scripts/load.tcl flow/scripts/vt_budget.tcl $(FLOW_SETTINGS) $(G1600_SETTINGS) $(G1600_FUNC_SDC)
+G1600_COMMON = flow/scripts/load.tcl flow/scripts/vt_budget.tcl $(FLOW_SETTINGS) $(G1600_FUNC_SDC)
 G1600_ENV = FLOW_RESULTS=$(G1600_RESULTS) FLOW_REPORTS=$(G1600_REPORTS) FLOW_NETLIST=$(G1600_SYNTH_NETLIST) \
 	FLOW_SDC=$(G1600_FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC)
 
-# Stage scripts. A stage that the grade does differently has its own script here.
+# Stage scripts. A stage that the grade does differently has its own script in flow/g1600, which reads
+# the grade's settings after the release's.
 G1600_floorplan = flow/scripts/floorplan.tcl
 G1600_scan_swap = flow/scripts/scan_swap.tcl
 G1600_place_global = flow/scripts/place_global.tcl
@@ -27,7 +28,10 @@ G1600_cts = flow/scripts/cts.tcl
 G1600_route = flow/scripts/route.tcl
 G1600_shift_repair = flow/scripts/shift_repair.tcl
 G1600_route_repair = flow/scripts/route_repair.tcl
-G1600_finish = flow/scripts/finish.tcl
+G1600_route_eco = flow/g1600/route_eco.tcl
+G1600_finish = flow/g1600/finish.tcl
+
+g1600-script = $(1) $(if $(filter flow/g1600/%,$(1)),$(G1600_SETTINGS))
 
 define g1600-stage
 @mkdir -p $(G1600_RESULTS) $(G1600_REPORTS) $(G1600_LOGS)
@@ -59,37 +63,41 @@ $(G1600_SYNTH_NETLIST): $(G1600_DESIGN) $(SYNTH_SCRIPT) $(FLOW_SETTINGS) $(G1600
 g1600-floorplan: $(G1600_RESULTS)/2_floorplan.odb
 g1600-place: $(G1600_RESULTS)/4_3_placed.odb
 g1600-cts: $(G1600_RESULTS)/5_cts.odb
-g1600-route: $(G1600_RESULTS)/6_route.odb
+g1600-route: $(G1600_RESULTS)/6_3_eco.odb
 g1600-gds: $(G1600_FINAL_GDS)
 
-$(G1600_RESULTS)/2_floorplan.odb: $(G1600_SYNTH_NETLIST) $(G1600_floorplan) $(G1600_COMMON)
+$(G1600_RESULTS)/2_floorplan.odb: $(G1600_SYNTH_NETLIST) $(call g1600-script,$(G1600_floorplan)) $(G1600_COMMON)
 	$(call g1600-stage,floorplan,2_floorplan)
 
-$(G1600_RESULTS)/3_scan.odb: $(G1600_RESULTS)/2_floorplan.odb $(G1600_scan_swap) $(G1600_COMMON)
+$(G1600_RESULTS)/3_scan.odb: $(G1600_RESULTS)/2_floorplan.odb $(call g1600-script,$(G1600_scan_swap)) $(G1600_COMMON)
 	$(call g1600-stage,scan_swap,3_scan)
 
-$(G1600_RESULTS)/4_1_global.odb: $(G1600_RESULTS)/3_scan.odb $(G1600_place_global) $(G1600_COMMON)
+$(G1600_RESULTS)/4_1_global.odb: $(G1600_RESULTS)/3_scan.odb $(call g1600-script,$(G1600_place_global)) $(G1600_COMMON)
 	$(call g1600-stage,place_global,4_1_global)
 
-$(G1600_RESULTS)/4_2_stitched.odb: $(G1600_RESULTS)/4_1_global.odb $(G1600_scan_stitch) $(G1600_COMMON)
+$(G1600_RESULTS)/4_2_stitched.odb: $(G1600_RESULTS)/4_1_global.odb $(call g1600-script,$(G1600_scan_stitch)) $(G1600_COMMON)
 	$(call g1600-stage,scan_stitch,4_2_stitched)
 
-$(G1600_RESULTS)/4_3_placed.odb: $(G1600_RESULTS)/4_2_stitched.odb $(G1600_place_detail) $(G1600_COMMON)
+$(G1600_RESULTS)/4_3_placed.odb: $(G1600_RESULTS)/4_2_stitched.odb $(call g1600-script,$(G1600_place_detail)) $(G1600_COMMON)
 	$(call g1600-stage,place_detail,4_3_placed)
 
-$(G1600_RESULTS)/5_cts.odb: $(G1600_RESULTS)/4_3_placed.odb $(G1600_cts) $(G1600_COMMON)
+$(G1600_RESULTS)/5_cts.odb: $(G1600_RESULTS)/4_3_placed.odb $(call g1600-script,$(G1600_cts)) $(G1600_COMMON)
 	$(call g1600-stage,cts,5_cts)
 
-$(G1600_RESULTS)/6_1_route.odb: $(G1600_RESULTS)/5_cts.odb $(G1600_route) $(G1600_COMMON)
+$(G1600_RESULTS)/6_1_route.odb: $(G1600_RESULTS)/5_cts.odb $(call g1600-script,$(G1600_route)) $(G1600_COMMON)
 	$(call g1600-stage,route,6_1_route)
 
-$(G1600_RESULTS)/6_2_shift.odb: $(G1600_RESULTS)/6_1_route.odb $(G1600_shift_repair) $(SHIFT_SDC) $(G1600_COMMON)
+$(G1600_RESULTS)/6_2_shift.odb: $(G1600_RESULTS)/6_1_route.odb $(call g1600-script,$(G1600_shift_repair)) $(SHIFT_SDC) $(G1600_COMMON)
 	$(call g1600-stage,shift_repair,6_2_shift)
 
-$(G1600_RESULTS)/6_route.odb: $(G1600_RESULTS)/6_2_shift.odb $(G1600_route_repair) $(G1600_COMMON)
+$(G1600_RESULTS)/6_route.odb: $(G1600_RESULTS)/6_2_shift.odb $(call g1600-script,$(G1600_route_repair)) $(G1600_COMMON)
 	$(call g1600-stage,route_repair,6_route)
 
-$(G1600_RESULTS)/final.odb: $(G1600_RESULTS)/6_route.odb $(G1600_finish) $(G1600_COMMON)
+# The last violations are repaired on the routed database.
+$(G1600_RESULTS)/6_3_eco.odb: $(G1600_RESULTS)/6_route.odb $(call g1600-script,$(G1600_route_eco)) $(G1600_COMMON)
+	$(call g1600-stage,route_eco,6_3_eco)
+
+$(G1600_RESULTS)/final.odb: $(G1600_RESULTS)/6_3_eco.odb $(call g1600-script,$(G1600_finish)) $(G1600_COMMON)
 	$(call g1600-stage,finish,7_finish)
 
 $(G1600_FINAL_DEF): $(G1600_RESULTS)/final.odb
@@ -113,10 +121,27 @@ g1600-cts-report: $(G1600_RESULTS)/5_cts.odb
 		|| { tail -n 30 $(G1600_LOGS)/5_report.log; exit 1; }
 	$(PYTHON) scripts/vt_share.py $(G1600_RESULTS)/5_cts.v
 
-g1600-route-report: $(G1600_RESULTS)/6_route.odb
-	REPORT_STAGE=6_route $(G1600_ENV) $(PNR_RUN) flow/scripts/report.tcl > $(G1600_LOGS)/6_report.log 2>&1 \
+g1600-route-report: $(G1600_RESULTS)/6_3_eco.odb
+	REPORT_STAGE=6_3_eco $(G1600_ENV) $(PNR_RUN) flow/scripts/report.tcl > $(G1600_LOGS)/6_report.log 2>&1 \
 		|| { tail -n 30 $(G1600_LOGS)/6_report.log; exit 1; }
-	$(PYTHON) scripts/vt_share.py $(G1600_RESULTS)/6_route.v
+	$(PYTHON) scripts/vt_share.py $(G1600_RESULTS)/6_3_eco.v
+
+# GATHER
+# Each bank's SRAM and select leads against the lane registers, the worst setup into the lanes at SS, and
+# hold from the selects at FF, into the energy unit among others. It reads the wires that the routed report
+# extracted.
+.PHONY: g1600-gather-report
+
+g1600-gather-report: g1600-route-report
+	@for corner in SS FF; do \
+		rm -f $(G1600_REPORTS)/6_3_eco/gather_$$corner.txt; \
+		REPORT_STAGE=6_3_eco REPORT_CORNER=$$corner $(G1600_ENV) $(PNR_RUN) flow/g1600/gather_report.tcl \
+			> $(G1600_LOGS)/6_gather_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in SS FF; do \
+		cat $(G1600_REPORTS)/6_3_eco/gather_$$corner.txt || exit 1; \
+	done
 
 # NETLIST AND EQUIVALENCE
 # The grade's final netlist, without physical cells, is proved against the patched RTL.
@@ -171,9 +196,9 @@ g1600-own-checks:
 # on its placed layout.
 .PHONY: g1600-gate g1600-early
 
-g1600-gate: $(G1600_RESULTS)/6_route.odb
-	@$(MAKE) --no-print-directory flow-gate GATE_STAGE=route GATE_DEF=$(G1600_RESULTS)/6_route.def \
-		GATE_DRC=$(G1600_RESULTS)/6_route_drc.rpt GATE_OUT=$(G1600)/gate GATE_SDC_func=$(G1600_FUNC_SDC) GATE_NAME=ddm_demux_1600
+g1600-gate: $(G1600_RESULTS)/6_3_eco.odb
+	@$(MAKE) --no-print-directory flow-gate GATE_STAGE=route GATE_DEF=$(G1600_RESULTS)/6_3_eco.def \
+		GATE_DRC=$(G1600_RESULTS)/6_3_eco_drc.rpt GATE_OUT=$(G1600)/gate GATE_SDC_func=$(G1600_FUNC_SDC) GATE_NAME=ddm_demux_1600
 
 g1600-early: $(G1600_RESULTS)/4_3_placed.odb $(G1600_DESIGN)
 	signoff run signoff/ddm_demux_1600.toml --early $(G1600_RESULTS)/4_3_placed.def --out $(G1600)/signoff/early -j $(EARLY_JOBS)
