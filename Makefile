@@ -46,7 +46,8 @@ SIM_SOURCES = $(MACRO_MODELS) $(RTL_FILES)
 # The release 1.0 bench fails in the four-state simulator, since it drives the resets only from 1 ns and
 # the RTL's assertions see them unknown at the first clock edge. Its testbench is frozen, so the default
 # build runs the release 1.1 bench, whose patch drives them from the start.
-all: model-test eco1-model-test eco1-bench xprop eco1-xprop $(FLOW_FINAL) equiv eco1 eco1-equiv
+all: model-test eco1-model-test eco1-bench xprop eco1-xprop $(FLOW_FINAL) equiv eco1 eco1-equiv g1600-bench g1600 \
+	g1600-equiv
 
 # MODEL
 # Exit 5 means that no test was collected, which fails like any other.

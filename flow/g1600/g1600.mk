@@ -50,6 +50,15 @@ $(G1600_DESIGN): $(ECO1_DESIGN) scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py $(ECO1_DESIGN) --clock core_clk --period-ns $(G1600_PERIOD_NS) \
 		--sdc $(G1600_FUNC_SDC) --out $@
 
+# BENCH
+# The patched bench in the simulator at the grade's period, so that its 40 ns resets are tried at 625 ps.
+.PHONY: g1600-bench
+
+g1600-bench: CORE_PERIOD_NS = $(G1600_PERIOD_NS)
+
+g1600-bench: $(G1600_DESIGN)
+	$(call bench-recipe,$(G1600_DESIGN),$(MACRO_MODELS) $(ECO1_RTL) $(ECO1_BENCH_FILES),$(G1600)/bench)
+
 # SYNTHESIS
 g1600-synth: $(G1600_SYNTH_NETLIST)
 
