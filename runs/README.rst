@@ -42,6 +42,11 @@ so-eco-drc, -s1    sign-off, drc       n/a     n/a      n/a    n/a       0     n
 so-eco1            sign-off, whole     16.8    0.0      8.2    n/a       0     63,722  96,246   eco_1.rst
 so-eco1-rel        sign-off, release   16.8    0.0      8.2    n/a       0     63,722  96,246   eco_1.rst
 so-eco1-own        own checks          n/a     n/a      n/a    n/a       n/a   n/a     n/a      eco_1.rst
+g1600-a1 placed    detailed placement  -53.9   -12,881  11.0   0         n/a   62,903  113,670  g1600_1.rst
+g1600-a1           detailed route      -0.0    -0.0     8.7    0         0     64,363  127,099  g1600_1.rst
+so-a1              sign-off, timing    1.1     0.0      8.2    n/a       n/a   n/a     n/a      g1600_1.rst
+g1600-a2           clock tree          n/a     n/a      n/a    n/a       n/a   n/a     n/a      g1600_1.rst
+g1600-a3           GDS                 2.1     0.0      8.7    0         0     64,364  127,114  g1600_1.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -87,3 +92,12 @@ of the patched copy's synthesis, which the layout does not use.
 the ECO's configuration from clean checkouts of commit 9749c68, and
 ``so-eco1-own`` the own checks on a clean checkout of commit f7876a5,
 after the rule that spoiled the own checks of ``so-eco1`` was fixed.
+
+The ``g1600`` rows are the 1.6 GHz grade (release 1.2), timed against
+625 ps; the others are timed against 666.7 ps. ``g1600-a1`` ran the
+release's stage scripts on the grade's synthesis, and its routed worst setup
+was -0.012 ps by the flow's extraction. ``so-a1`` ran sign-off's slack,
+electrical and placement checks alone on it. ``g1600-a2`` offered the tree
+builder useful skew and got the same tree. ``g1600-a3`` is ``g1600-a1`` with
+the ECO stage on the routed database, and is the layout of release 1.2.
+
