@@ -177,3 +177,93 @@ Second review
      - medium
      - ``tx_offset`` is unsigned and zero-extended before the product with d.
      - ``numeric`` (offsets of 0x8000 and above with nonzero d); model test
+
+Review of the 1.6 GHz grade
+---------------------------
+
+The plan of the 1.6 GHz grade (release 1.2) was reviewed against the
+requirements, with the release's notes and run records for facts. Four
+faults and one finding on the order of the levers held. Each is fixed in the
+grade's plan, in the specification's limits for the grade or in its sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.1's layout timed at 625 ps: the read-combine select
+       registers of bank 3 reach the lane registers with -3.6 ps (38.1 ps at
+       666.7 ps in ``route-5``). They get no SRAM lead, so deriving the lead
+       again does not move them, and bank 0, a corner bank with no early
+       tree net in reach, keeps only 9.0 ps on its SRAM path.
+     - medium
+     - The gather is a family of its own among the grade's levers: a lead
+       for the select registers, hold at FF checked from them into the
+       energy unit, an early trunk branch for the SRAM clocks of banks 0, 5
+       and 7, and each bank's lead at 625 ps stated. On the grade's own
+       layout the release's SRAM clock feed was enough (worst SRAM path
+       18.9 ps, worst select path 23.0 ps), so the select lead and the trunk
+       branch were not built.
+     - ``make g1600-gather-report`` on ``g1600-a3``, setup at SS and hold
+       at FF by bank; the lead of each bank in the physical design note
+       (Speed grade 1.6 GHz)
+   * - G2
+     - A pending row of ``*`` allowed by the grade's limits would let
+       ``ddm_demux:slack`` or ``ddm_demux_eco1:goals`` be listed, so a
+       release rebuilt by a change to the scripts that it shares with the
+       grade would end in SIGNOFF OPEN and CI would pass it.
+     - high
+     - Pending rows are allowed only under ``ddm_demux_1600:*`` (sign-off
+       items) and ``ddm_demux_1600_*`` (the grade's own checks), and the
+       releases' names take only ``tool:`` rows. A trial row
+       ``ddm_demux:slack`` in ``signoff/pending`` fails the lock check.
+     - sign-off's lock check, in CI and in every sign-off run
+   * - G3
+     - A die of 461.16 x 230.04 um (106,085 um2) passes the area goal, and
+       no limit holds pins or pin order. A new tree that moves the mean
+       ``core_clk`` arrival moves every interface budget at the chip by as
+       much, and at 625 ps neither side has room for it.
+     - high
+     - The grade's limits bound the die's width and height to release
+       1.1's. Its sign-off keeps ports, pins, pin order and outline against
+       release 1.1's final layout in a frozen table. The mean ``core_clk``
+       insertion delay at SS and FF must stay within 10 ps of release
+       1.1's, by a check of our own.
+     - frozen (``ports``, ``pins``, ``pin_order``, ``outline``) and the die
+       width and height goals in the grade's sign-off; ``make
+       g1600-insertion`` (+7.7 ps at SS, +4.6 ps at FF on ``g1600-a1``),
+       which fails beyond 10 ps, and its bad input ``make
+       g1600-insertion-bad`` (release 1.1 with its tree in RVT), which fails
+       at +137.6 ps
+   * - G4
+     - The documents gave the minimum reset as 40 ns, "60 ``core_clk``
+       cycles". At 625 ps 60 cycles last 37.5 ns, less than four
+       ``ring_clk`` cycles, so a reset controller counting 60 cycles would
+       be short, and no bench run tried it.
+     - medium
+     - The specification and the integration notes give 40 ns, which is 64
+       ``core_clk`` cycles at 1.6 GHz and 60 at 1.5 GHz. The grade's bench
+       runs on its own design description at 0.625 ns, so the 40 ns resets
+       are tried at the grade's clock.
+     - sign-off's bench check on ``ddm_demux_1600``; ``make g1600-bench``,
+       11 runs passing, ``resets``, ``resets_core_steps`` and
+       ``resets_ring_steps`` among them
+   * - G5
+     - Placement of the compensation cluster came last among the levers,
+       after useful skew and the SRAM lead, which are built on the
+       placement and would be lost with it. Threshold-voltage recovery was
+       a lever, though the flow already recovers after every repair and
+       frees fewer cells at 625 ps.
+     - low
+     - Placement of the cluster comes right after synthesis. Useful skew on
+       the cube inputs is capped by the port registers' 31 ps. The SLVT
+       share is the binding limit instead of a lever (about 1,360 cells of
+       room at release 1.1's count).
+     - the record *Speed grade 1600: layout at 625 ps*, with an entry for
+       each attempt (``g1600-a1`` to ``g1600-a3``) and its SLVT share

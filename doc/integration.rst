@@ -4,22 +4,27 @@ Mayhaw-DDM integration notes
 ``ddm_demux`` is the Doppler-division MIMO demultiplexer of the radar
 processor, delivered as one flat ASAP7 hard macro of 461.16 x 230.58 um
 (106,334 um2) that holds sixteen ``fakeram7_256x256`` macros. The data path
-runs on ``core_clk`` at 1.5 GHz (666.7 ps). Configuration arrives over a
-daisy-chained register ring on ``ring_clk`` at 100 MHz, which is asynchronous
-to ``core_clk``. The three wide interfaces sit on the south edge and abut the
-cube fabric, and the ring, clock, reset and scan pins sit on the north edge.
-Signals are routed on M2 to M7, and M8 and M9 carry power only. The function
-is in the specification (*Mayhaw-DDM specification*), the ports and registers
-in the interface note (*Mayhaw-DDM interface*) and the layout in the physical
-design note (*Mayhaw-DDM physical design*).
+runs on ``core_clk`` at 1.5 GHz (666.7 ps) in releases 1.0 and 1.1 and at
+1.6 GHz (625 ps) in release 1.2, the 1.6 GHz grade. Configuration arrives
+over a daisy-chained register ring on ``ring_clk`` at 100 MHz, which is
+asynchronous to ``core_clk``. The three wide interfaces sit on the south edge
+and abut the cube fabric, and the ring, clock, reset and scan pins sit on the
+north edge. Signals are routed on M2 to M7, and M8 and M9 carry power only.
+The function is in the specification (*Mayhaw-DDM specification*), the ports
+and registers in the interface note (*Mayhaw-DDM interface*) and the layout
+in the physical design note (*Mayhaw-DDM physical design*).
 
 Releases
 --------
 
-Each release after 1.0 is an ECO on the routed release 1.0 layout. Its
-ports, pins and pin order, outline, clock tree and placed cells are those of
-release 1.0, so the floorplan, the budgets and the bump array below hold for
-every release, and only the views are written again.
+Release 1.1 is an ECO on the routed release 1.0 layout. Its ports, pins and
+pin order, outline, clock tree and placed cells are those of release 1.0, and
+only the views are written again. Release 1.2 is not an ECO. It is the
+1.6 GHz grade of release 1.1, with the same function, synthesized for a
+625 ps ``core_clk`` and laid out afresh inside release 1.1's outline and pins,
+so that it drops into the same place in the chip. The floorplan, the pins, the
+port budgets and the bump array below hold for every release. Where release
+1.2 differs, it is stated beside the 1.5 GHz figures.
 
 =======  =========================================================================
 release  what changed for the integrator
@@ -30,7 +35,39 @@ release  what changed for the integrator
          read 0xFFFF as 65,535 losses or more. No port, pin, timing budget or
          other register changes. The views come from the ECO's database
          (``make eco1-handoff``, in ``build/eco1/handoff``).
+1.2      The 1.6 GHz grade of release 1.1: ``core_clk`` at 625 ps, with the
+         function, registers, ports and pins of release 1.1. It is built with
+         ``make g1600``, and its views carry the grade's name
+         (``make g1600-handoff``, in ``build/g1600/handoff``).
 =======  =========================================================================
+
+Release 1.2
+~~~~~~~~~~~
+
+These stay as in release 1.1:
+
+* Ports, pin positions and pin order, the outline and the abstract's signal
+  and supply pins.
+* The bump array, the register ring and its registers, the function and the
+  cycle counts of the pipeline.
+* Scan (20 chains, chain 0 on ``ring_clk``), the two modes, the routing
+  layers and ``ring_clk``.
+* The port budgets in picoseconds and the clock uncertainties.
+
+These differ:
+
+* ``core_clk`` is 625 ps, so an interface has about 42 ps less of its cycle
+  for the pin wire and the port register (Port budgets).
+* The timing models hold the grade's arcs and are named
+  ``ddm_demux_1600_SS``, ``ddm_demux_1600_TT`` and ``ddm_demux_1600_FF``.
+  The hand-off SDCs hold the grade's period and arrivals (Hand-off
+  constraints).
+* Power and static drop rise with the clock (Drop and power).
+* The clock tree is built afresh. Its mean ``core_clk`` insertion delay
+  stays within 10 ps of release 1.1's at SS and FF, so that the chip's clock
+  tree, balanced for release 1.1, need not change (Clock insertion delay).
+* The netlist, the parasitics, the layout and the order of the scan chains
+  are those of the grade's own layout.
 
 The README names the commit of each release.
 
@@ -134,13 +171,13 @@ The supply pins are the M9 straps, described under Power.
 Clocks and port budgets
 -----------------------
 
-=============  ===========  =========================================  =====================
-clock          period (ps)  uncertainty (ps)                           relation
-=============  ===========  =========================================  =====================
-``core_clk``   666.7        20 setup, 8 hold                           asynchronous to
-                                                                       ``ring_clk``
-``ring_clk``   10,000       20 setup, 8 hold
-=============  ===========  =========================================  =====================
+=================================  ===========  ================  ============================
+clock                              period (ps)  uncertainty (ps)  relation
+=================================  ===========  ================  ============================
+``core_clk``, releases 1.0, 1.1    666.7        20 setup, 8 hold  asynchronous to ``ring_clk``
+``core_clk``, release 1.2          625          20 setup, 8 hold  asynchronous to ``ring_clk``
+``ring_clk``                       10,000       20 setup, 8 hold
+=================================  ===========  ================  ============================
 
 In shift mode both clocks run at 10,000 ps with the same uncertainty. The
 only signals that cross between the two clocks inside the block are the
@@ -151,8 +188,9 @@ between the clocks.
 Port budgets
 ~~~~~~~~~~~~
 
-The port budgets of ``flow/constraints/func.sdc`` are the time that the chip's
-side of an interface may take. An input arrives at most that long after the
+The port budgets of ``flow/constraints/func.sdc`` (``func_1600.sdc`` for
+release 1.2, with the same budgets) are the time that the chip's side of an
+interface may take. An input arrives at most that long after the
 clock edge, and an output must be valid at its pin that long before the next
 edge. The block counts both from the mean clock arrival of its
 registers (the constraints take the register nearest the mean as the
@@ -169,6 +207,14 @@ results            ``res_tready``                        ``res_tdata``, ``res_tv
 register ring      ``ring_in_data``, ``ring_in_valid``   ``ring_out_data``,                   ring_clk    4,000
                                                          ``ring_out_valid``
 =================  ====================================  ===================================  ==========  ===========
+
+Release 1.2 keeps these budgets in picoseconds, because the fabric's clock
+to output and its wire do not shrink with the period. At 625 ps a cube input
+leaves 625 - 300 - 20 = 305 ps for the pin wire and the register's setup,
+and a result output 625 - 330 - 20 = 275 ps for the register's clock to
+output and the wire to the pin. Each is 41.7 ps less than at 1.5 GHz, and
+the other interfaces lose as much. The port registers stay next to their
+pins.
 
 Inputs are taken as driven by ``BUFx4_ASAP7_75t_R``. South outputs drive
 4 fF (the abutted fabric) and north outputs 10 fF. Each port has a register
@@ -187,7 +233,22 @@ and the scan ports of chain 0.
 The block's sign-off judged these budgets at SS, TT and FF in both modes.
 A port register may sit off the mean arrival, and we allow 33 ps (5% of the
 period) for it. The worst port register was 20.5 ps from the mean in
-``so-full3``.
+``so-full3``. At 625 ps the allowance is 31 ps, and the figure of release 1.2
+comes from the whole sign-off run of release 1.2.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's clock tree is balanced to the block's ``core_clk`` pin, and the
+port budgets count from the mean arrival of the block's registers. A grade
+whose mean arrival moved would move every interface budget at the chip by as
+much. Release 1.2's mean ``core_clk`` arrival, late at SS and early at FF,
+must therefore stay within 10 ps of release 1.1's (``make g1600-insertion``,
+the physical design note, Speed grade 1.6 GHz). On ``g1600-a1``, whose tree
+the release 1.2 layout ``g1600-a3`` keeps, it is 7.7 ps later at SS and
+4.6 ps later at FF. The figure of ``g1600-a3`` itself comes from the own
+checks of the whole sign-off run of release 1.2. The arrival at the
+reference register of each grade is under Hand-off constraints.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -251,6 +312,30 @@ corners:
 * Outputs are less pessimistic there by about the same amount. The block's
   sign-off covers those two pairs with the budgets proper.
 
+The hand-off SDCs of release 1.2 (``ddm_demux_1600_func.sdc``,
+``ddm_demux_1600_shift.sdc``) follow the same rules with the grade's period
+and its own arrivals. These were measured in functional mode on
+``g1600-a1``, which has the same tree as the release 1.2 layout
+``g1600-a3``:
+
+==========  ======  =========  ========
+clock       corner  early      late
+==========  ======  =========  ========
+core_clk    SS      256.8 ps   301.7 ps
+core_clk    FF      173.6 ps   201.4 ps
+ring_clk    SS      105.6 ps   126.9 ps
+ring_clk    FF      64.8 ps    77.0 ps
+==========  ======  =========  ========
+
+A cube input then gets a max input delay of 601.7 ps and a min input delay
+of 173.6 ps, and a result output a max output delay of 73.2 ps and a min
+output delay of -201.4 ps. Read back on ``g1600-a1``, the functional
+hand-off SDC gives a worst setup slack at SS of 458.7 ps on the inputs and
+252.8 ps on the outputs, and a worst hold slack at FF of 20.5 ps on the
+inputs and 15.5 ps on the outputs. The read-back of the views of
+``g1600-a3`` comes from the own checks of the whole sign-off run of
+release 1.2.
+
 Resets
 ------
 
@@ -261,8 +346,11 @@ the pin rises. All other flops have a synchronous reset or none. The pins may
 come from any clock domain, because the synchronizers take care of the
 release.
 
-Each reset must be held low for at least 40 ns (four ``ring_clk`` cycles, 60
-``core_clk`` cycles), as the specification states under Clocks and resets.
+Each reset must be held low for at least 40 ns, as the specification states
+under Clocks and resets. That is four ``ring_clk`` cycles, and 60
+``core_clk`` cycles at 1.5 GHz or 64 at 1.6 GHz. A reset controller that
+counts ``core_clk`` cycles must count 64 for release 1.2, since 60 cycles
+at 625 ps last only 37.5 ns.
 That length covers the domain's synchronizer, one open edge of every clock
 gate and the other side's synchronizer of the handshake signals. Both clocks
 must run while either reset is held, because the flops reset on clock edges
@@ -436,6 +524,12 @@ A chain of odd parity passes its bits out inverted. Buffers on the chains
 (4 on chain 0, 195 to 725 on the others) add delay but do not change the
 parity.
 
+Release 1.2 has the same 20 chains and ports, stitched on its own placement,
+so its chain lengths, inverter counts and parities are its own.
+``make g1600-scan-shift`` prints them from the grade's final netlist, and
+their figures come from the own checks of the whole sign-off run of
+release 1.2.
+
 Power
 -----
 
@@ -492,6 +586,14 @@ because the SRAM model is typical-only. Sign-off counts each SRAM at the
 power of its view plus 6 mW. The 3% drop limit belongs to this block alone,
 and the chip's drop from its bumps down to the M9 straps adds to it.
 
+Release 1.2 runs the logic and the SRAM accesses at 1.6 GHz, and sign-off
+counts each SRAM at the power of its view plus 6.4 mW, raised from 6 mW in
+proportion to the clock. Scaled from the figures above, the plan estimates
+about 204 mW, and a drop of about 2.0% by sign-off's method and 2.86% by
+our own estimate of the grid (the physical design note, Drop budget), both
+under the 3% limit. The measured power and drop of release 1.2 come from
+the whole sign-off run of release 1.2.
+
 Hand-off views
 --------------
 
@@ -502,12 +604,25 @@ eco1-handoff`` writes those of release 1.1 from the ECO's layout to
 or empty and lists their sizes in ``manifest.txt``. Each timing model is
 written in a session with only its corner loaded.
 
+``make g1600-handoff`` writes the views of release 1.2 from the grade's
+layout to ``build/g1600/handoff`` with the same rules, under the grade's
+names: ``ddm_demux_1600.gds``, ``.lef``, ``.v`` and ``_pg.v``,
+``ddm_demux_1600_SS.spef`` and ``_FF.spef``, ``ddm_demux_1600_SS.lib``,
+``_TT.lib`` and ``_FF.lib``, and ``ddm_demux_1600_func.sdc`` and
+``_shift.sdc``. The cell, the module and the ports keep the name
+``ddm_demux``, so the grade takes release 1.1's place in the chip's netlist
+and floorplan. Only the libraries of the timing models carry the grade in
+their names (``ddm_demux_1600_SS`` and so on), so that a library name
+stands for one grade. ``make g1600-handoff-readback`` reads them back as
+below. On ``g1600-a1`` the abstract's 928 pins were all reachable.
+
 Release 1.0's views are those of layout ``route-6``. A clean checkout of the
 release commit rebuilds that layout exactly and writes the views from it (the
 record *sign-off 3: closure and release 1.0*). Release 1.1's are those of
 layout ``eco1-1``, which is ``route-6`` with the ECO's 42 cells and 108 nets
 routed again (the record *ECO 1: saturating loss counters*). The scan chains
-are the same in both.
+are the same in both. Release 1.2's are those of layout ``g1600-a3``, with
+scan chains stitched on its own placement.
 
 =======================  ================================  ===========  ==========================================
 view                     file                              corners      what it leaves in or out
@@ -580,15 +695,20 @@ Known limits and estimates
   ``so-full3``).
 * Margins are small. ``so-full3`` met setup at SS by 16.8 ps and hold at FF
   by 8.2 ps, with 5% OCV and the uncertainties above. A chip derate larger
-  than the block's 5% can use them up.
+  than the block's 5% can use them up. Release 1.2 has less. Sign-off's
+  slack check on ``g1600-a1`` (``so-a1``) met setup at SS by 1.1 ps and hold
+  at FF by 8.2 ps, and the flow's own timer gives ``g1600-a3`` +2.1 ps of
+  setup slack and +8.7 ps of hold slack. The sign-off margins of release 1.2
+  come from the whole sign-off run of release 1.2.
 * Scan is checked for shift only, in a simulation without cell delays in
   which each flop's output is delayed by 50 ps. There are no capture-mode
   constraints, no test patterns and no fault coverage figure, and the SRAM
   macros have no memory test.
-* ``ENGINES`` is 1, so a candidate completes every 288 ``core_clk`` cycles.
-  The bench measured 288 cycles for the interval and 342 from acceptance to
-  the first result beat, against goals of 288 and 360. The README gives the
-  sign-off status.
+* ``ENGINES`` is 1, so a candidate completes every 288 ``core_clk`` cycles,
+  192 ns at 1.5 GHz and 180 ns at 1.6 GHz. The bench measured 288 cycles for
+  the interval and 342 from acceptance to the first result beat, against
+  goals of 288 and 360, which hold in cycles for both grades. The README
+  gives the sign-off status.
 * A candidate that waits for a tile which never comes stops the candidate
   link, since candidates are taken in order. The source must send a tile's
   candidates after its first beat, or at least not hold the cube stream back

@@ -14,7 +14,7 @@ All data ports are on ``core_clk`` except the ring ports, which are on
 ==================  ====  =====  =====  ====================================================
 port                dir   width  edge   function
 ==================  ====  =====  =====  ====================================================
-``core_clk``        in    1      north  1.5 GHz clock
+``core_clk``        in    1      north  core clock, 1.5 GHz or 1.6 GHz by grade
 ``core_rst_n``      in    1      north  core reset, active low, asserted asynchronously
 ``ring_clk``        in    1      north  100 MHz ring clock, asynchronous to ``core_clk``
 ``ring_rst_n``      in    1      north  ring reset, active low, asserted asynchronously

@@ -14,8 +14,10 @@ name their run (``runs/``). The layout figures below were read on
 ``route-5``, with the flow's own extraction. The signed-off layout is
 ``route-6``, which differs from it only in the order of the scan chains
 (the stitching was corrected), and whose figures from the whole sign-off
-run ``so-full3`` are in the README and in ``runs/``. Every figure that rests on the SRAM timing or power is an
-estimate, because the macro has a typical view only.
+run ``so-full3`` are in the README and in ``runs/``. The 1.6 GHz grade has
+a section of its own with the figures of its runs. Every figure that rests
+on the SRAM timing or power is an estimate, because the macro has a typical
+view only.
 
 Outline
 -------
@@ -458,7 +460,7 @@ the input drivers.
 ECO flow
 --------
 
-A release after 1.0 changes the routed release 1.0 database by a script and
+An ECO release changes the routed release 1.0 database by a script and
 never runs the flow again, so every start cell, wire and scan chain that the
 change does not need stays as it was. ``make eco1`` builds ECO 1 (release
 1.1) on top of the release 1.0 build (``eco/eco1.mk``).
@@ -489,6 +491,241 @@ change does not need stays as it was. ``make eco1`` builds ECO 1 (release
   placement to the release 1.0 layout, with goals that bound the cells added
   and the nets routed again. The record *ECO 1: saturating loss counters*
   gives the change and its figures.
+
+Speed grade 1.6 GHz
+-------------------
+
+Release 1.2 runs ``core_clk`` at 1.6 GHz (625 ps). It has the function of
+release 1.1, from the same patched copy of the sources, and is synthesized
+and laid out afresh. Its ports, pin positions, pin order and outline are
+those of release 1.1, so that it drops into the same place in the chip.
+``make g1600`` builds it in ``build/g1600``, apart from the two releases, and
+sign-off judges it as ``ddm_demux_1600`` (``signoff/ddm_demux_1600.toml``).
+The layout of release 1.2 is ``g1600-a3``, and the record *Speed grade
+1600: layout at 625 ps* gives the reports of its attempts.
+
+Flow
+~~~~
+
+* The patched copy's design description is written again with ``core_clk``
+  at 0.625 ns (``scripts/grade_design.py``). Synthesis maps it for 625 ps
+  under ``flow/constraints/func_1600.sdc``, which differs from the release's
+  functional constraints only in the period and in the bounds of one period.
+* The release's stage scripts and settings run on that netlist unchanged,
+  from the floorplan to the functional repair on extracted wires. The
+  floorplan script derives the macro places from the outline alone and
+  writes the same pins, so the macros, pins and grid stand where they do in
+  release 1.1. Cells, scan chains and the clock tree are placed afresh.
+* The ECO stage (``flow/g1600/route_eco.tcl``) repairs the last violations
+  on the routed database, as described under Levers.
+* The fill stage (``flow/g1600/finish.tcl``) repeats the release's on the
+  ECO stage's database. The GDS comes from the release's merge.
+
+The ECO stage reads ``flow/g1600/settings.tcl`` after the release's
+settings. The grade's reports and flow gate use the release's scripts,
+extraction and derates.
+
+Levers
+~~~~~~
+
+The plan listed five levers, to be tried in this order until the layout
+closed. The runs below are those of the grade.
+
+#. **Synthesis for 625 ps** (``g1600-a1``). The release's stage scripts ran
+   unchanged on the grade's synthesis. On ideal clocks the placed layout
+   missed by 53.9 ps, with a TNS of -12.9 ns over the hypothesis engine,
+   the output compensation (421 endpoints), the band energy (104), the
+   hypothesis select, the empty pair and the spectrum buffer. After the
+   tree the worst path was -12.9 ps at the flow's placement estimate. The
+   routed layout ended at -0.012 ps on eight endpoints, seven in the output
+   compensation and one band energy register (the TNS rounds to -0.0 ps),
+   with +8.7 ps of hold at FF, no overflow at the end of global routing and
+   no router DRC. The gather passed with the release's clocks, and no
+   family missed by more than 0.012 ps after routing.
+#. **Placement of the compensation and channel-buffer cluster.** Not tried,
+   since the misses of ``g1600-a1`` after routing were a hundredth of a
+   picosecond.
+#. **Useful skew** (``g1600-a2``). The tree builder was offered 15 ps of
+   useful skew at the clock tree stage. It kept the whole of its skew bound
+   in reserve for routing and reported that a bound of about 48 ps would
+   leave room for skew, so the tree came out the same as in ``g1600-a1``. A
+   larger bound would let the port registers drift towards the 31 ps that
+   sign-off allows them against the mean, so the lever was not taken
+   further, and ``g1600-a2`` stopped after the tree.
+#. **The gather clocks.** Not needed. With the release's SRAM clock feed the
+   gather of ``g1600-a3`` keeps 18.9 ps or more from every SRAM and 23.0 ps
+   or more from every select register (Gather at 625 ps), so neither the
+   early trunk branch for the corner banks nor a lead for the select
+   registers was built.
+#. **The ECO stage on the routed database** (``g1600-a3``). The stage takes
+   the database of the functional repair, which in ``g1600-a3`` is that of
+   ``g1600-a1``, extracts its wires again, repairs setup with a margin of
+   2 ps (``eco_setup_margin``) and hold with the release's routed margin,
+   and routes the touched nets again in the router's incremental mode.
+   Repair weighs area against slack, and at first it made no change at these
+   few endpoints, so area is given less weight in this stage
+   (``eco_area_per_period``, 20). Where
+   repair still finds nothing, the LVT and RVT cells on each path under the
+   margin, its capture flop included, are swapped to their SLVT twins. A
+   twin has the same footprint and pins, so no wire moves. Clock cells keep
+   their threshold, because the tree was balanced with them. In
+   ``g1600-a3`` 18 cells were swapped, and the swaps moved no wire.
+
+Figures of the flow's own timer and extraction, and of sign-off's slack
+check:
+
+=================================  ============  =========  =========================
+run                                worst setup   hold at    SLVT share
+                                   at SS (ps)    FF (ps)
+=================================  ============  =========  =========================
+``g1600-a1``, routed               -0.012        +8.7       23.8% (30,312 of 127,099)
+``g1600-a3``, ECO stage            +2.1          +8.7       23.9% (30,330 of 127,114)
+``so-a1``, sign-off, g1600-a1      +1.1          +8.2       n/a
+=================================  ============  =========  =========================
+
+``g1600-a3`` ends with a TNS of 0 and no router DRC, and its final DEF has
+the MD5 digest ``6326e7b4785b589b8a53fdd96a24c35c``. ``so-a1`` ran
+sign-off's slack and electrical checks alone on ``g1600-a1``. All 45 slack
+items and all 13 electrical items passed, the worst setup being in
+functional mode. The sign-off figures of ``g1600-a3`` come from the whole
+sign-off run of release 1.2.
+
+Gather at 625 ps
+~~~~~~~~~~~~~~~~
+
+The release's gather budget (Gather path above) loses 41.7 ps of period and
+nothing else, so about 80 ps of slack are left with both clocks arriving
+together:
+
+=============================================  =========  =======
+item                                           666.7 ps   625 ps
+=============================================  =========  =======
+period less setup uncertainty                  646.7      605.0
+SRAM clock to output, 10% derate (estimate)    -240       -240
+read combine                                   -45        -45
+wire from the bank, buffered                   -110       -110
+8:1 AND-OR rotation                            -70        -70
+lane register setup (SDFH)                     -25        -25
+OCV on the data path (5%)                      -15        -15
+OCV on the two clock branches                  -20        -20
+slack                                          ~120       ~80
+=============================================  =========  =======
+
+The delays of the worst gather path of ``route-5`` (bank 0, B macro) add up
+to 627.2 ps before the clocks, so at 625 ps that path would miss by 22 ps on
+ideal clocks. The SRAM clock lead is what closes the gather at this period.
+
+The grade keeps the release's SRAM clock feed (SRAM clock pins, above). Each
+bank's macro clock buffer is fed from the tree net within ``sram_feed_reach``
+whose measured arrival comes nearest the target of 100 ps ahead of the lane
+registers. ``make g1600-gather-report`` measures every bank on the
+extracted wires of ``g1600-a3``, one session a corner
+(``flow/g1600/gather_report.tcl``). A lead is the lane registers' mean
+arrival less the bank's mean, late at SS and early at FF. The lane
+registers' mean arrival is 312.4 ps at SS and 181.3 ps at FF. The select
+registers are ``read_a`` and ``read_b`` of each bank, whose outputs gate the
+macros' read data in the read combine.
+
+At SS, leads and the worst setup slack into the lane registers (ps):
+
+====  =========  ===========  ==================  ====================
+bank  SRAM lead  select lead  SRAM to lane setup  select to lane setup
+====  =========  ===========  ==================  ====================
+0     61.5       7.5          18.9                26.7
+1     127.1      19.3         67.5                36.0
+2     96.0       13.8         32.2                27.3
+3     112.1      21.7         54.3                41.4
+4     116.8      -2.7         67.8                38.3
+5     46.0       2.9          23.8                43.0
+6     120.9      1.3          62.4                46.2
+7     82.1       -5.2         24.7                23.0
+====  =========  ===========  ==================  ====================
+
+At FF, leads and the worst hold slack from the select registers (ps):
+
+====  =========  ===========  =================  ======================
+bank  SRAM lead  select lead  select, any path   select to energy unit
+====  =========  ===========  =================  ======================
+0     30.4       1.4          25.6               77.3
+1     69.8       8.2          30.0               73.5
+2     51.8       5.0          44.4               96.5
+3     58.9       10.8         24.6               87.4
+4     61.3       -1.2         30.6               99.6
+5     19.3       -4.1         75.7               121.3
+6     66.2       -1.4         39.0               96.4
+7     41.2       -8.0         64.6               141.8
+====  =========  ===========  =================  ======================
+
+Banks 0, 5 and 7, three of the four corner banks, get the smallest SRAM
+leads, 61.5, 46.0 and 82.1 ps at SS, because no early tree net lies within
+reach of their clock pins. Their SRAM paths still keep 18.9 to 24.7 ps. The
+other banks lead by 96.0 to 127.1 ps.
+
+The select registers have no lead of their own. They are clocked with the
+other registers, and the tree puts them between 5.2 ps behind and 21.7 ps
+ahead of the lane registers' mean at SS. Their worst path into the lane
+registers keeps 23.0 ps (bank 7), and bank 3's selects, which missed by
+3.6 ps when release 1.1's layout was timed at 625 ps (*Design review*, G1),
+keep 41.4 ps on the grade's layout. Hold at FF from the selects into the
+energy unit, whose shortest path from a select is one AO22 and one XOR,
+keeps 73.5 ps or more, and hold from the selects to any endpoint 24.6 ps or
+more.
+
+Clock tree and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by the release's clock tree stage with its settings, on the
+grade's own placement. ``g1600-a1`` has 927 leaf buffers at a depth of 9 to
+10, where release 1.1's layout ``eco1-1`` has 834 at a depth of 8 to 9. The
+ECO stage swaps no clock cell, so ``g1600-a3`` has the same
+tree. At 625 ps the port registers may sit 31 ps (5% of the period) from the
+mean arrival, and the tree builder's bound (``cts_max_skew``, 30 ps) still
+lies within it.
+
+The chip's clock tree is balanced to the block's clock pin for release 1.1,
+and the port budgets count from the mean arrival of the registers. The
+grade's mean ``core_clk`` arrival, late at SS and early at FF, must
+therefore stay within 10 ps of release 1.1's. ``make g1600-insertion``
+measures both layouts in one extracted session per layout and corner
+(``flow/scripts/clock_insertion.tcl``) over the 24,251 ``core_clk``
+registers, and fails when a difference is over the limit. Release 1.1's
+layout against ``g1600-a1``, in ps:
+
+=====================  ===========  ============  ==========
+figure                 ``eco1-1``   ``g1600-a1``  difference
+=====================  ===========  ============  ==========
+mean, SS late          283.1        290.8         +7.7
+mean, FF early         160.3        164.8         +4.6
+spread, SS late        47.2         44.8
+spread, FF early       36.3         36.0
+=====================  ===========  ============  ==========
+
+The differences are taken before rounding, and the spread is the latest
+register less the earliest. The check on ``g1600-a3`` itself comes from the
+own checks of the whole sign-off run of release 1.2. ``make
+g1600-insertion-bad`` gives the check release 1.1 with its clock buffers in
+RVT instead of SLVT, a copy that differs in nothing else, and the check
+fails on it at +137.6 ps, as it must.
+
+Threshold voltages and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SLVT share is the binding limit of the grade, not a lever. At 625 ps
+every path has 41.7 ps less slack, so the recovery after each repair returns
+fewer SLVT cells to LVT than at 1.5 GHz. ``g1600-a3`` has 23.9% SLVT (30,330
+of 127,114 cells), about 1,450 cells under the 25% cap, against 23.9% of
+123,659 in release 1.0's ``route-6``. The count on the grade's final netlist
+(``make g1600-slvt-share``) comes from the own checks of the whole sign-off
+run of release 1.2.
+
+Sign-off counts each SRAM of the grade at the power of its view plus
+6.4 mW, raised from 6 mW in proportion to the clock, and the bench's
+workload runs at 625 ps. The plan scaled the release's figures with the
+power to about 204 mW. The drop scales with it to about 2.0% by sign-off's
+method (1.88% in ``so-full3``) and to 2.86% by our own estimate (2.69% at
+192 mW, Drop budget), under the 3% limit with about 1 mV to spare in the
+latter. These are the plan's estimates. The measured power and drop of
+``g1600-a3`` come from the whole sign-off run of release 1.2.
 
 Hierarchy
 ---------

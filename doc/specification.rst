@@ -4,12 +4,18 @@ Mayhaw-DDM specification
 ``ddm_demux`` takes the range-Doppler cube of a six-transmitter, eight-receiver
 Doppler-division MIMO radar one tile at a time and, for each CFAR candidate,
 returns the 48 virtual channels with the velocity fold resolved. It is one flat
-ASAP7 block clocked at 1.5 GHz (``core_clk``, 666.7 ps) with sixteen
-``fakeram7_256x256`` macros, configured over a register ring on its own 100 MHz
-clock (``ring_clk``). The ports, registers and transfer formats are in the
-interface note (*Mayhaw-DDM interface*). This note gives the function bit by
-bit, the pipeline, the memories, clocking and resets, the floorplan, the power
-grid and scan.
+ASAP7 block clocked at 1.5 GHz (``core_clk``, 666.7 ps), or 1.6 GHz (625 ps)
+in the 1.6 GHz grade, with sixteen ``fakeram7_256x256`` macros, configured
+over a register ring on its own 100 MHz clock (``ring_clk``). The ports,
+registers and transfer formats are in the interface note (*Mayhaw-DDM
+interface*). This note gives the function bit by bit, the pipeline, the
+memories, clocking and resets, the floorplan, the power grid and scan.
+
+The two speed grades have the same function and the same cycle counts.
+Releases 1.0 and 1.1 run ``core_clk`` at 1.5 GHz, and release 1.2, the
+1.6 GHz grade, at 1.6 GHz. The pipeline, the interval and the latency are
+given in ``core_clk`` cycles and hold for both grades. The reset minimum is
+a time.
 
 The size parameter is ``ENGINES`` in ``ddm_pkg``, the number of hypothesis
 engines, from 1 to 3. A candidate completes every 48 x ceil(6/ENGINES) cycles,
@@ -19,7 +25,9 @@ the candidate was accepted on an idle block.
 ``ENGINES`` is 1. The trial synthesis at the slow corner gave 95,460 cells at
 one engine, 102,524 at two and 107,190 at three (16 macros included), against
 a planned 86,000, and the rule is to take the count nearest the plan. At one
-engine the interval is 288 cycles and the latency limit 360.
+engine the interval is 288 cycles and the latency limit 360, which is a
+candidate every 192 ns at 1.5 GHz and every 180 ns at 1.6 GHz, and a first
+beat at most 240 ns or 225 ns after acceptance.
 
 The RTL is frozen as of commit aa90570, with the die outline of 461.16 x
 230.58 um that its synthesis gave. A later change to ``rtl/`` needs a reason
@@ -33,6 +41,10 @@ copy of the sources, and its layout is the routed release 1.0 database edited
 by a script (the physical design note, *Mayhaw-DDM physical design*). Release
 1.1 (ECO 1) makes the loss counters ``DROPPED`` and ``FRAME_ERRORS`` saturate
 at 0xFFFF, where release 1.0 wrapped them modulo 2^16. Nothing else differs.
+Release 1.2 changes no function. It is the 1.6 GHz grade of release 1.1,
+built from the same patched sources, synthesized for a 625 ps ``core_clk``
+and laid out afresh in release 1.1's outline and pins (the physical design
+note, Speed grade 1.6 GHz).
 
 Function
 --------
@@ -314,9 +326,11 @@ and ``ring_out_valid``) are registers ANDed with the inverted synchronized
 reset of their domain, which asserts asynchronously, so they fall as soon as
 the reset pin is asserted.
 
-Each reset must be held low for at least 40 ns (four ``ring_clk`` cycles, 60
-``core_clk`` cycles). That covers its own synchronizer, one open edge of every
-clock gate, and the other side's synchronizer of the handshake signals.
+Each reset must be held low for at least 40 ns, which is four ``ring_clk``
+cycles, and 60 ``core_clk`` cycles at 1.5 GHz or 64 at 1.6 GHz. That covers
+its own synchronizer, one open edge of every clock gate, and the other side's
+synchronizer of the handshake signals. The minimum is a time, so a reset of
+60 ``core_clk`` cycles at 1.6 GHz (37.5 ns) is too short.
 
 A core reset alone:
 
