@@ -211,3 +211,11 @@ g1600-gate: $(G1600_RESULTS)/6_3_eco.odb
 
 g1600-early: $(G1600_RESULTS)/4_3_placed.odb $(G1600_DESIGN)
 	signoff run signoff/ddm_demux_1600.toml --early $(G1600_RESULTS)/4_3_placed.def --out $(G1600)/signoff/early -j $(EARLY_JOBS)
+
+# PICTURE
+# The picture of the grade's layout in its run record and the README.
+.PHONY: g1600-picture
+
+g1600-picture: $(G1600_FINAL_DEF) flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G1600_FINAL_DEF) PICTURE_PNG=$(abspath runs/g1600_1.png) PICTURE_DENSITY=false \
+		PICTURE_RESOLUTION=0.6 $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl > $(G1600_LOGS)/picture.log 2>&1
