@@ -226,8 +226,8 @@ signoff/bumps.toml: scripts/bump_sources.py
 
 # SIGN-OFF
 # From a clean build: release 1.0 to GDS and the ECO of release 1.1 on it, beside the 1.6 GHz grade from
-# synthesis to GDS. The whole sign-off run then judges release 1.1 and the grade side by side, and the own
-# checks run on both layouts. Only SIGNOFF PASS on every configuration, with every own check passing, is a
+# synthesis to GDS. The whole sign-off run then judges release 1.1 and then the grade, while the own checks
+# run on both layouts. Only SIGNOFF PASS on every configuration, with every own check passing, is a
 # sign-off. SIGNOFF_CONFIGS=ddm_demux signs off release 1.0 alone.
 SIGNOFF_CONFIGS ?= $(TOP)_eco1 $(TOP)_1600
 SIGNOFF_CHECKS_$(TOP) = own-checks
@@ -237,26 +237,37 @@ SIGNOFF_LAYOUTS_$(TOP) = $(FLOW_FINAL)
 SIGNOFF_LAYOUTS_$(TOP)_eco1 = eco1
 SIGNOFF_LAYOUTS_$(TOP)_1600 = g1600
 
+# Two sign-off runs side by side overran the machine's 47 GB while both checked their routing, and one
+# was killed, so the runs take turns.
 signoff:
 	$(MAKE) clean
 	$(MAKE) -j $(words $(SIGNOFF_CONFIGS)) $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_LAYOUTS_$(config))))
 	@mkdir -p $(BUILD)
-	@for config in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-$$config.log 2>&1 & \
-	done; \
-	wait; \
-	status=0; \
+	@( \
 	for config in $(SIGNOFF_CONFIGS); do \
 		case $$config in \
 		$(TOP)) checks="$(SIGNOFF_CHECKS_$(TOP))" ;; \
 		$(TOP)_eco1) checks="$(SIGNOFF_CHECKS_$(TOP)_eco1)" ;; \
 		$(TOP)_1600) checks="$(SIGNOFF_CHECKS_$(TOP)_1600)" ;; \
-		*) echo "signoff: no own checks for $$config"; exit 1 ;; \
+		*) checks="" ;; \
 		esac; \
-		$(MAKE) --no-print-directory $$checks > $(BUILD)/own-checks-$$config.log 2>&1 || status=1; \
-	done; \
+		if [ -z "$$checks" ]; then \
+			echo "signoff: no own checks for $$config" > $(BUILD)/own-checks-$$config.log; \
+		else \
+			$(MAKE) --no-print-directory $$checks > $(BUILD)/own-checks-$$config.log 2>&1; \
+		fi; \
+	done \
+	) & \
+	checks=$$!; \
 	for config in $(SIGNOFF_CONFIGS); do \
-		echo "$$config: $$(tail -n 1 $(BUILD)/own-checks-$$config.log)"; \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-$$config.log 2>&1; \
+	done; \
+	wait $$checks; \
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		own=$$(tail -n 1 $(BUILD)/own-checks-$$config.log); \
+		echo "$$config: $$own"; \
+		case "$$own" in "own checks passed:"*) ;; *) status=1 ;; esac; \
 		verdict=$$(tail -n 1 $(BUILD)/signoff-$$config.log); \
 		echo "$$verdict"; \
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
