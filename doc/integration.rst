@@ -233,8 +233,8 @@ and the scan ports of chain 0.
 The block's sign-off judged these budgets at SS, TT and FF in both modes.
 A port register may sit off the mean arrival, and we allow 33 ps (5% of the
 period) for it. The worst port register was 20.5 ps from the mean in
-``so-full3``. At 625 ps the allowance is 31 ps, and the figure of release 1.2
-comes from the whole sign-off run of release 1.2.
+``so-full3``. At 625 ps the allowance is 31 ps, and the worst port register
+of release 1.2 was 16.1 ps from the mean at SS in ``so-r12``.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -246,8 +246,9 @@ much. Release 1.2's mean ``core_clk`` arrival, late at SS and early at FF,
 must therefore stay within 10 ps of release 1.1's (``make g1600-insertion``,
 the physical design note, Speed grade 1.6 GHz). On ``g1600-a1``, whose tree
 the release 1.2 layout ``g1600-a3`` keeps, it is 7.7 ps later at SS and
-4.6 ps later at FF. The figure of ``g1600-a3`` itself comes from the own
-checks of the whole sign-off run of release 1.2. The arrival at the
+4.6 ps later at FF, and the own checks of ``so-r12`` measured the same on
+``g1600-a3`` itself (290.9 ps against 283.1 ps at SS, 164.8 ps against
+160.3 ps at FF). The arrival at the
 reference register of each grade is under Hand-off constraints.
 
 Hand-off constraints
@@ -332,9 +333,9 @@ of 173.6 ps, and a result output a max output delay of 73.2 ps and a min
 output delay of -201.4 ps. Read back on ``g1600-a1``, the functional
 hand-off SDC gives a worst setup slack at SS of 458.7 ps on the inputs and
 252.8 ps on the outputs, and a worst hold slack at FF of 20.5 ps on the
-inputs and 15.5 ps on the outputs. The read-back of the views of
-``g1600-a3`` comes from the own checks of the whole sign-off run of
-release 1.2.
+inputs and 15.5 ps on the outputs. The views of ``g1600-a3``, read back in
+the own checks of ``so-r12``, gave the same setup slacks and 20.2 ps and
+15.3 ps of hold at FF.
 
 Resets
 ------
@@ -526,9 +527,10 @@ parity.
 
 Release 1.2 has the same 20 chains and ports, stitched on its own placement,
 so its chain lengths, inverter counts and parities are its own.
-``make g1600-scan-shift`` prints them from the grade's final netlist, and
-their figures come from the own checks of the whole sign-off run of
-release 1.2.
+``make g1600-scan-shift`` prints them from the grade's final netlist. In
+the own checks of ``so-r12`` chain 0 held 543 flops and chains 1 to 19
+held 1,276 or 1,277, as in release 1.1, with 6 to 158 inverters a chain,
+and every chain shifted without a mismatch.
 
 Power
 -----
@@ -591,8 +593,9 @@ counts each SRAM at the power of its view plus 6.4 mW, raised from 6 mW in
 proportion to the clock. Scaled from the figures above, the plan estimates
 about 204 mW, and a drop of about 2.0% by sign-off's method and 2.86% by
 our own estimate of the grid (the physical design note, Drop budget), both
-under the 3% limit. The measured power and drop of release 1.2 come from
-the whole sign-off run of release 1.2.
+under the 3% limit. Sign-off measured 204.3 mW at the workload (175.6 mW
+of it in the SRAMs) and a drop of 1.86% on VDD and 1.89% on VSS in
+``so-r12``, estimates since they rest on the SRAM's typical view.
 
 Hand-off views
 --------------
@@ -698,8 +701,8 @@ Known limits and estimates
   than the block's 5% can use them up. Release 1.2 has less. Sign-off's
   slack check on ``g1600-a1`` (``so-a1``) met setup at SS by 1.1 ps and hold
   at FF by 8.2 ps, and the flow's own timer gives ``g1600-a3`` +2.1 ps of
-  setup slack and +8.7 ps of hold slack. The sign-off margins of release 1.2
-  come from the whole sign-off run of release 1.2.
+  setup slack and +8.7 ps of hold slack. Sign-off gave release 1.2 +3.5 ps
+  of setup at SS and +8.2 ps of hold at FF in ``so-r12``.
 * Scan is checked for shift only, in a simulation without cell delays in
   which each flop's output is delayed by 50 ps. There are no capture-mode
   constraints, no test patterns and no fault coverage figure, and the SRAM

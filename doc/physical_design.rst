@@ -587,8 +587,9 @@ run                                worst setup   hold at    SLVT share
 the MD5 digest ``6326e7b4785b589b8a53fdd96a24c35c``. ``so-a1`` ran
 sign-off's slack and electrical checks alone on ``g1600-a1``. All 45 slack
 items and all 13 electrical items passed, the worst setup being in
-functional mode. The sign-off figures of ``g1600-a3`` come from the whole
-sign-off run of release 1.2.
+functional mode. The whole sign-off run ``so-r12`` gave ``g1600-a3`` +3.5 ps
+of setup at SS and +8.2 ps of hold at FF, and passed every check that
+applies.
 
 Gather at 625 ps
 ~~~~~~~~~~~~~~~~
@@ -701,8 +702,9 @@ spread, FF early       36.3         36.0
 =====================  ===========  ============  ==========
 
 The differences are taken before rounding, and the spread is the latest
-register less the earliest. The check on ``g1600-a3`` itself comes from the
-own checks of the whole sign-off run of release 1.2. ``make
+register less the earliest. On ``g1600-a3`` itself, in the own checks of
+``so-r12``, the check gave the same differences (290.9 ps at SS, 164.8 ps
+at FF). ``make
 g1600-insertion-bad`` gives the check release 1.1 with its clock buffers in
 RVT instead of SLVT, a copy that differs in nothing else, and the check
 fails on it at +137.6 ps, as it must.
@@ -715,8 +717,7 @@ every path has 41.7 ps less slack, so the recovery after each repair returns
 fewer SLVT cells to LVT than at 1.5 GHz. ``g1600-a3`` has 23.9% SLVT (30,330
 of 127,114 cells), about 1,450 cells under the 25% cap, against 23.9% of
 123,659 in release 1.0's ``route-6``. The count on the grade's final netlist
-(``make g1600-slvt-share``) comes from the own checks of the whole sign-off
-run of release 1.2.
+(``make g1600-slvt-share``) was 23.9% in the own checks of ``so-r12``.
 
 Sign-off counts each SRAM of the grade at the power of its view plus
 6.4 mW, raised from 6 mW in proportion to the clock, and the bench's
@@ -724,8 +725,9 @@ workload runs at 625 ps. The plan scaled the release's figures with the
 power to about 204 mW. The drop scales with it to about 2.0% by sign-off's
 method (1.88% in ``so-full3``) and to 2.86% by our own estimate (2.69% at
 192 mW, Drop budget), under the 3% limit with about 1 mV to spare in the
-latter. These are the plan's estimates. The measured power and drop of
-``g1600-a3`` come from the whole sign-off run of release 1.2.
+latter. These are the plan's estimates. Sign-off measured 204.3 mW and a
+drop of 1.86% on VDD and 1.89% on VSS on ``g1600-a3`` in ``so-r12``, also
+estimates, since they rest on the SRAM's typical view.
 
 Hierarchy
 ---------

@@ -47,6 +47,9 @@ g1600-a1           detailed route      -0.0    -0.0     8.7    0         0     6
 so-a1              sign-off, timing    1.1     0.0      8.2    n/a       n/a   n/a     n/a      g1600_1.rst
 g1600-a2           clock tree          n/a     n/a      n/a    n/a       n/a   n/a     n/a      g1600_1.rst
 g1600-a3           GDS                 2.1     0.0      8.7    0         0     64,364  127,114  g1600_1.rst
+so-r11             sign-off, whole     n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_4.rst
+so-r12, 1600       sign-off, whole     3.5     0.0      8.2    n/a       0     64,010  96,904   signoff_4.rst
+so-r12, eco1       sign-off, whole     16.8    0.0      8.2    n/a       0     n/a     96,246   signoff_4.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -100,4 +103,9 @@ was -0.012 ps by the flow's extraction. ``so-a1`` ran sign-off's slack,
 electrical and placement checks alone on it. ``g1600-a2`` offered the tree
 builder useful skew and got the same tree. ``g1600-a3`` is ``g1600-a1`` with
 the ECO stage on the routed database, and is the layout of release 1.2.
+
+``so-r11`` failed the lock check and was stopped. In ``so-r12`` the run of
+release 1.2 passed and that of release 1.1 was killed for lack of memory
+before its routing and goals checks, so its row gives the figures of the
+checks that ended.
 

@@ -101,14 +101,14 @@ A twin has the same footprint and pins, so no net is routed again::
 The hold repair of the same stage padded 20 narrow endpoints with 15
 buffers. The fill stage then reads this database.
 
-=====================  =========  ======  =====  ========  ====  =====
-run                    worst (ps) TNS     hold   overflow  DRC   SLVT
-=====================  =========  ======  =====  ========  ====  =====
-g1600-a1 placed        -53.9      -12.9 ns  n/a  0         n/a   23.1%
-g1600-a1 routed        -0.012     -0.0    8.7    0         0     23.8%
-g1600-a2 tree          as a1      as a1   as a1  n/a       n/a   n/a
-g1600-a3 routed, ECO   +2.1       0.0     8.7    0         0     23.9%
-=====================  =========  ======  =====  ========  ====  =====
+=====================  ==========  ========  =====  ========  ====  =====
+run                    worst (ps)  TNS (ps)  hold   overflow  DRC   SLVT
+=====================  ==========  ========  =====  ========  ====  =====
+g1600-a1 placed        -53.9       -12,881   n/a    0         n/a   23.1%
+g1600-a1 routed        -0.012      -0.0      8.7    0         0     23.8%
+g1600-a2 tree          as a1       as a1     as a1  n/a       n/a   n/a
+g1600-a3 routed, ECO   +2.1        0.0       8.7    0         0     23.9%
+=====================  ==========  ========  =====  ========  ====  =====
 
 The final DEF of g1600-a3 has the MD5 digest
 6326e7b4785b589b8a53fdd96a24c35c, the same in two builds from the same

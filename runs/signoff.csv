@@ -14,6 +14,21 @@ ddm_demux,setup_slack_ns,0.016837
 ddm_demux,synth_cells,97145
 ddm_demux,timed_endpoints,109002
 ddm_demux,wire_length_um,1.36401e+06
+ddm_demux_1600,bench_candidate_interval,288
+ddm_demux_1600,bench_idle_latency,342
+ddm_demux_1600,cell_area_um2,19321.9
+ddm_demux_1600,core_area_um2,103853
+ddm_demux_1600,die_area_um2,106334
+ddm_demux_1600,excepted_endpoints,1240
+ddm_demux_1600,exceptions,32
+ddm_demux_1600,hold_slack_ns,0.008211
+ddm_demux_1600,max_delays_ns,10.625
+ddm_demux_1600,period_ns,0.625
+ddm_demux_1600,power_mw,204.289
+ddm_demux_1600,setup_slack_ns,0.003516
+ddm_demux_1600,synth_cells,96904
+ddm_demux_1600,timed_endpoints,109002
+ddm_demux_1600,wire_length_um,1.43989e+06
 ddm_demux_eco1,bench_candidate_interval,288
 ddm_demux_eco1,bench_idle_latency,342
 ddm_demux_eco1,cell_area_um2,19033.7
