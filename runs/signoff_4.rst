@@ -38,7 +38,9 @@ Runs
 ``so-r12-rest``
     ``signoff run signoff/ddm_demux_eco1.toml --only routing,goals`` with
     its own ``--out``, on the build of ``so-r12``, for the two checks that
-    the killed run of release 1.1 had not reached.
+    the killed run of release 1.1 had not reached. It was stopped after 16
+    minutes, before either check ended, because memory ran short beside
+    three other runs. Its checks were not judged.
 
 ``so-r12-rel``
     ``signoff run signoff/ddm_demux_1600.toml --release -j 8`` in a third
