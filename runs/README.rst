@@ -50,6 +50,8 @@ g1600-a3           GDS                 2.1     0.0      8.7    0         0     6
 so-r11             sign-off, whole     n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_4.rst
 so-r12, 1600       sign-off, whole     3.5     0.0      8.2    n/a       0     64,010  96,904   signoff_4.rst
 so-r12, eco1       sign-off, whole     16.8    0.0      8.2    n/a       0     n/a     96,246   signoff_4.rst
+so-r12-rel         sign-off, release   n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_4.rst
+so-r13             sign-off, whole     n/a     n/a      n/a    n/a       n/a   n/a     n/a      signoff_4.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -107,5 +109,6 @@ the ECO stage on the routed database, and is the layout of release 1.2.
 ``so-r11`` failed the lock check and was stopped. In ``so-r12`` the run of
 release 1.2 passed and that of release 1.1 was killed for lack of memory
 before its routing and goals checks, so its row gives the figures of the
-checks that ended.
+checks that ended. ``so-r12-rel`` and ``so-r13`` were killed for lack of
+memory before their timing checks, and their rows give no figures.
 

@@ -46,7 +46,31 @@ Runs
     ``signoff run signoff/ddm_demux_1600.toml --release -j 8`` in a third
     fresh clone (commit 7c96e33, whose build inputs are those of 53f8e3a),
     after ``make eco1 g1600`` had rebuilt the three layouts to the same
-    digests.
+    digests. Its 14 checks that ended passed (lock, size, structure, design,
+    equiv, bench, frozen, coverage, lvs, rtl, gatesim, mutants, placement,
+    drc and crossings). After 81 minutes, beside ``so-r13`` and a local CI
+    run, memory ran out and the kernel killed it, as its OOM score had been
+    raised to make it the first to go. It gave no verdict.
+
+``so-r13``
+    ``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` in a fresh clone of
+    commit c1fbd07, in which the two sign-off runs take turns. It rebuilt the
+    three layouts to the same digests, and the own checks of both layouts
+    passed again. Release 1.1's run was killed for lack of memory after 40
+    minutes, beside ``so-r12-rel``, ``so-r12-rest`` and the CI run, with its
+    10 checks that had ended passing (lock, design, size, structure,
+    frozen, equiv, bench, coverage, placement and crossings). The run was
+    then stopped, since it could no longer sign off release 1.1.
+
+``so-r14``
+    ``make signoff SIGNOFF_CONFIGS=ddm_demux_eco1 SIGNOFF_JOBS=10`` in a
+    fresh clone of commit f4831c4, started as the local CI run ended:
+    release 1.1 by itself, from a clean build, with its own checks.
+
+``so-r15-rel``
+    The run with the release bars on the grade again, in a fresh clone of
+    commit f4831c4 beside ``so-r14``, with its OOM score raised so that
+    ``so-r14`` would be kept if memory ran out.
 
 Verdicts
 --------

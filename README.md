@@ -25,10 +25,10 @@ Release 1.2 is the 1.6 GHz grade of release 1.1: the same function, ports,
 pins and outline, synthesized and laid out afresh for a 625 ps `core_clk`
 (layout `g1600-a3`, [runs/g1600_1.rst](runs/g1600_1.rst)). Release 1.1
 (commit f7876a5) is an ECO on release 1.0 (commit fdd8c5f) in which
-`DROPPED` and `FRAME_ERRORS` saturate at 0xFFFF. The layout and scripts of
-release 1.2 are those of commit 53f8e3a; the commits after it change only
-records, documents, the order of the two sign-off runs in `make signoff`
-and the picture rule.
+`DROPPED` and `FRAME_ERRORS` saturate at 0xFFFF. Release 1.2 is commit
+53f8e3a, the commit that `so-r12` signed off; the commits after it change
+only records, documents, the order of the two sign-off runs in
+`make signoff` and the picture rule, none of which the layouts read.
 
 One `make signoff` from a clean checkout of 53f8e3a, beside the locked
 limits so that the lock check was judged, rebuilt release 1.0, the ECO of
@@ -49,19 +49,22 @@ record had not run). Release 1.1 is still not signed off by the one-run
 rule. Its earlier runs `so-eco1` and `so-eco1-rel` passed every check, and
 `so-r11`, a `make signoff` of the commit before the grade, failed only the
 lock check, because the grade's limits had since joined the locked files.
-`make signoff` now runs the two sign-off runs one after the other; such a
-run from a clean checkout of commit c1fbd07 (`so-r13`) had not ended at
-this commit.
-
-The run with the release bars on the grade,
-`signoff run signoff/ddm_demux_1600.toml --release`, from a clean checkout
-of commit 7c96e33 (`so-r12-rel`), had not ended at this commit either.
+`make signoff` now runs the two sign-off runs one after the other. Such a
+run from a clean checkout of commit c1fbd07 (`so-r13`) lost release 1.1's
+run to the same lack of memory, because three other runs shared the
+machine, and it was stopped; its own checks of both layouts passed again.
+A `make signoff SIGNOFF_CONFIGS=ddm_demux_eco1` of release 1.1 alone
+(`so-r14`) and the run with the release bars on the grade,
+`signoff run signoff/ddm_demux_1600.toml --release` (`so-r15-rel`), each
+from a clean checkout of commit f4831c4, had not ended at this commit. An
+earlier run with the release bars (`so-r12-rel`) was killed for lack of
+memory after 14 passing checks.
 
 Release 1.0 remains signed off ([runs/signoff_3.rst](runs/signoff_3.rst)).
 `make` rebuilds release 1.0 and release 1.1 bit for bit (final DEF digests
 1aeb8867e107d93e36409cd2883245d6 and 0f1d2ce23a8495c8b6d691ac32f80ef7, as
 `route-6` and `eco1-1`) and the grade to 6326e7b4785b589b8a53fdd96a24c35c,
-in every clean build of this session. The pending list (`signoff/pending`)
+in each clean build of `so-r12` and `so-r13`. The pending list (`signoff/pending`)
 is empty.
 
 The grade's frozen check holds its ports, pins, pin order and outline to
@@ -100,9 +103,10 @@ flow to detailed routing beside the grade's, the ECO on the release, the
 grade's bench at 625 ps and its early sign-off, and the flow gate, floorplan
 check and proof on each layout. It leaves out the whole sign-off of the
 routed layouts, the scan shift, the hand-off views, the insertion delay and
-the wrap run, which `make signoff` covers. A local run of `.ci/run`
-with the grade's steps, in a fresh clone of c1fbd07 with an empty home, had
-not ended at this commit.
+the wrap run, which `make signoff` covers. A local run of `.ci/run` in a
+fresh clone of commit c1fbd07 with an empty home passed (27 passed,
+0 failed, 54 minutes at four threads beside three sign-off runs; the
+release's and the grade's flows ran side by side in 392 s).
 
 Open, or known limits that sign-off does not close:
 
