@@ -65,7 +65,9 @@ Runs
 ``so-r14``
     ``make signoff SIGNOFF_CONFIGS=ddm_demux_eco1 SIGNOFF_JOBS=10`` in a
     fresh clone of commit f4831c4, started as the local CI run ended:
-    release 1.1 by itself, from a clean build, with its own checks.
+    release 1.1 by itself, from a clean build, with its own checks. It
+    rebuilt release 1.0 and the ECO to the same digests and took 120
+    minutes beside ``so-r15-rel``.
 
 ``so-r15-rel``
     The run with the release bars on the grade again, in a fresh clone of
@@ -96,6 +98,15 @@ ends on ``PASS  macros``, with no verdict line, so ``make signoff`` failed,
 as it must. Release 1.1 is therefore still not signed off by the one-run
 rule. ``make signoff`` now runs the two sign-off runs one after the other,
 with the own checks beside them.
+
+Release 1.1 in ``so-r14``, alone::
+
+    ddm_demux_eco1: own checks passed: eco1-xprop eco1-check-floorplan eco1-slvt-share eco1-scan-shift eco1-equiv eco1-handoff-readback eco1-wrap
+    SIGNOFF PASS ddm_demux_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared its figures with those of ``so-eco1`` and passed
+(17 of 17). Release 1.1 is signed off by the one-run rule in ``so-r14``,
+and release 1.2 in ``so-r12``. No single run judged both to the end.
 
 The own checks of both layouts passed in ``so-r12``::
 

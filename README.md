@@ -44,21 +44,27 @@ Release 1.2 is therefore signed off by the project's rule: one run gave
 SIGNOFF PASS on its configuration and every own check passed on its
 layout. Release 1.1's sign-off run in `so-r12` did not end: with both runs
 checking their routing at once the machine ran out of memory and the
-kernel killed it, after 26 of its checks had passed (routing, goals and
-record had not run). Release 1.1 is still not signed off by the one-run
-rule. Its earlier runs `so-eco1` and `so-eco1-rel` passed every check, and
+kernel killed it, after 26 of its checks had passed. `make signoff` now
+runs the two sign-off runs one after the other. A second such run
+(`so-r13`, commit c1fbd07) lost release 1.1's run the same way beside three
+other runs and was stopped. Release 1.1 was then signed off on its own by
+`make signoff SIGNOFF_CONFIGS=ddm_demux_eco1 SIGNOFF_JOBS=10` from a clean
+checkout of commit f4831c4 (run `so-r14`):
+
+    ddm_demux_eco1: own checks passed: eco1-xprop eco1-check-floorplan eco1-slvt-share eco1-scan-shift eco1-equiv eco1-handoff-readback eco1-wrap
+    SIGNOFF PASS ddm_demux_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1 is therefore signed off by the project's rule too, and its
+figures lie within 2% of those recorded in `so-eco1` (record passed). The
+two releases were signed off in two runs, `so-r12` and `so-r14`; no single
+run of `make signoff` has yet judged both to the end, since two runs side
+by side overran the memory and one after the other they take about four
+hours. The run with the release bars on the grade,
+`signoff run signoff/ddm_demux_1600.toml --release`, from a clean checkout
+of commit f4831c4 (`so-r15-rel`), had not ended at this commit; an earlier
+one (`so-r12-rel`) was killed for lack of memory after 14 passing checks.
 `so-r11`, a `make signoff` of the commit before the grade, failed only the
 lock check, because the grade's limits had since joined the locked files.
-`make signoff` now runs the two sign-off runs one after the other. Such a
-run from a clean checkout of commit c1fbd07 (`so-r13`) lost release 1.1's
-run to the same lack of memory, because three other runs shared the
-machine, and it was stopped; its own checks of both layouts passed again.
-A `make signoff SIGNOFF_CONFIGS=ddm_demux_eco1` of release 1.1 alone
-(`so-r14`) and the run with the release bars on the grade,
-`signoff run signoff/ddm_demux_1600.toml --release` (`so-r15-rel`), each
-from a clean checkout of commit f4831c4, had not ended at this commit. An
-earlier run with the release bars (`so-r12-rel`) was killed for lack of
-memory after 14 passing checks.
 
 Release 1.0 remains signed off ([runs/signoff_3.rst](runs/signoff_3.rst)).
 `make` rebuilds release 1.0 and release 1.1 bit for bit (final DEF digests
