@@ -53,6 +53,7 @@ so-r12, eco1       sign-off, whole     16.8    0.0      8.2    n/a       0     n
 so-r12-rel         sign-off, release   n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_4.rst
 so-r13             sign-off, whole     n/a     n/a      n/a    n/a       n/a   n/a     n/a      signoff_4.rst
 so-r14             sign-off, whole     16.8    0.0      8.2    n/a       0     63,722  96,246   signoff_4.rst
+so-r15-rel         sign-off, release   3.5     0.0      8.2    n/a       0     64,010  96,904   signoff_4.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and

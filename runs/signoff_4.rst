@@ -72,7 +72,13 @@ Runs
 ``so-r15-rel``
     The run with the release bars on the grade again, in a fresh clone of
     commit f4831c4 beside ``so-r14``, with its OOM score raised so that
-    ``so-r14`` would be kept if memory ran out.
+    ``so-r14`` would be kept if memory ran out. It rebuilt the three layouts
+    to the same digests in 315 s and ran for 116 minutes::
+
+        SIGNOFF PASS ddm_demux_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    Its record check compared the grade's figures with those that
+    ``so-r12`` wrote and passed (17 of 17).
 
 Verdicts
 --------

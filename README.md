@@ -60,9 +60,13 @@ two releases were signed off in two runs, `so-r12` and `so-r14`; no single
 run of `make signoff` has yet judged both to the end, since two runs side
 by side overran the memory and one after the other they take about four
 hours. The run with the release bars on the grade,
-`signoff run signoff/ddm_demux_1600.toml --release`, from a clean checkout
-of commit f4831c4 (`so-r15-rel`), had not ended at this commit; an earlier
-one (`so-r12-rel`) was killed for lack of memory after 14 passing checks.
+`signoff run signoff/ddm_demux_1600.toml --release -j 6`, from a clean
+checkout of commit f4831c4 that rebuilt the three layouts to the same
+digests (`so-r15-rel`), ended in
+`SIGNOFF PASS ddm_demux_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults`,
+its figures within 2% of those that `so-r12` recorded. An earlier run with
+the release bars (`so-r12-rel`) was killed for lack of memory after 14
+passing checks.
 `so-r11`, a `make signoff` of the commit before the grade, failed only the
 lock check, because the grade's limits had since joined the locked files.
 
