@@ -17,6 +17,8 @@ include eco/eco1.mk
 include flow/g1600/g1600.mk
 include flow/g1600/handoff.mk
 include flow/g1600/insertion.mk
+include flow/compact/compact.mk
+include flow/compact/handoff.mk
 
 # FLOW RESULTS
 # The flow include may set any of these first.
@@ -47,7 +49,7 @@ SIM_SOURCES = $(MACRO_MODELS) $(RTL_FILES)
 # the RTL's assertions see them unknown at the first clock edge. Its testbench is frozen, so the default
 # build runs the release 1.1 bench, whose patch drives them from the start.
 all: model-test eco1-model-test eco1-bench xprop eco1-xprop $(FLOW_FINAL) equiv eco1 eco1-equiv g1600-bench g1600 \
-	g1600-equiv
+	g1600-equiv compact compact-equiv
 
 # MODEL
 # Exit 5 means that no test was collected, which fails like any other.
@@ -225,17 +227,19 @@ signoff/bumps.toml: scripts/bump_sources.py
 	$(PYTHON) $< > $@
 
 # SIGN-OFF
-# From a clean build: release 1.0 to GDS and the ECO of release 1.1 on it, beside the 1.6 GHz grade from
-# synthesis to GDS. The whole sign-off run then judges release 1.1 and then the grade, while the own checks
-# run on both layouts. Only SIGNOFF PASS on every configuration, with every own check passing, is a
-# sign-off. SIGNOFF_CONFIGS=ddm_demux signs off release 1.0 alone.
-SIGNOFF_CONFIGS ?= $(TOP)_eco1 $(TOP)_1600
+# From a clean build, each configuration's layouts are rebuilt, then its whole sign-off run and its own
+# checks judge it. Only SIGNOFF PASS on a configuration, with every own check of its layout passing, signs
+# that design off. SIGNOFF_CONFIGS=ddm_demux_compact signs off the compact derivative alone, and
+# SIGNOFF_CONFIGS=ddm_demux release 1.0.
+SIGNOFF_CONFIGS ?= $(TOP)_eco1 $(TOP)_1600 $(TOP)_compact
 SIGNOFF_CHECKS_$(TOP) = own-checks
 SIGNOFF_CHECKS_$(TOP)_eco1 = eco1-own-checks
 SIGNOFF_CHECKS_$(TOP)_1600 = g1600-own-checks
+SIGNOFF_CHECKS_$(TOP)_compact = compact-own-checks
 SIGNOFF_LAYOUTS_$(TOP) = $(FLOW_FINAL)
 SIGNOFF_LAYOUTS_$(TOP)_eco1 = eco1
 SIGNOFF_LAYOUTS_$(TOP)_1600 = g1600
+SIGNOFF_LAYOUTS_$(TOP)_compact = eco1 compact
 
 # Two sign-off runs side by side overran the machine's 47 GB while both checked their routing, and one
 # was killed, so the runs take turns.
@@ -249,6 +253,7 @@ signoff:
 		$(TOP)) checks="$(SIGNOFF_CHECKS_$(TOP))" ;; \
 		$(TOP)_eco1) checks="$(SIGNOFF_CHECKS_$(TOP)_eco1)" ;; \
 		$(TOP)_1600) checks="$(SIGNOFF_CHECKS_$(TOP)_1600)" ;; \
+		$(TOP)_compact) checks="$(SIGNOFF_CHECKS_$(TOP)_compact)" ;; \
 		*) checks="" ;; \
 		esac; \
 		if [ -z "$$checks" ]; then \
@@ -280,8 +285,8 @@ ci:
 
 clean:
 	rm -rf $(FLOW_DIR) $(BUILD)/bench $(BUILD)/xprop $(BUILD)/lint $(BUILD)/gate $(BUILD)/equiv $(BUILD)/equiv-netlist \
-		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco1 $(BUILD)/signoff/$(TOP)_1600 \
-		$(BUILD)/signoff.log $(BUILD)/signoff-*.log $(BUILD)/own-checks-*.log $(ECO1) $(G1600)
+		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco1 $(BUILD)/signoff/$(TOP)_1600 $(BUILD)/signoff/$(TOP)_compact \
+		$(BUILD)/signoff.log $(BUILD)/signoff-*.log $(BUILD)/own-checks-*.log $(ECO1) $(G1600) $(COMPACT)
 
 print-%:
 	@echo '$($*)'
