@@ -10,8 +10,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_extracted_wires 6_route
 note_places
 
-# Repair weighs area against slack, and at these few endpoints it stopped without a change, so area is
-# given less weight here.
+# Repair weighs area against slack and can stop without a change on a few endpoints, so area is given
+# less weight here.
 global_route -start_incremental
 set_opt_config -area_per_period $eco_area_per_period
 repair_timing -setup -setup_margin $eco_setup_margin
