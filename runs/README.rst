@@ -11,6 +11,8 @@ placement estimates of the wires, routed ones on extraction. Every figure
 that depends on the SRAM timing is an estimate, because the macro has a
 typical view only.
 
+The sign-off history of each release is in ``history.rst``.
+
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 run                stage reached       worst   TNS      hold   overflow  DRC   area    cells    record
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================

@@ -7,7 +7,8 @@ Doppler band pair of each CFAR candidate, maps the six live bands to the
 transmitters, runs an 8-point receive FFT per transmitter, picks the velocity
 fold from six hypotheses by beamforming, and returns the 48 virtual channels
 with the fold compensated. It is one flat ASAP7 block with sixteen 256 x 256
-SRAM macros, at 1.5 GHz (releases 1.0 and 1.1) and at 1.6 GHz (release 1.2).
+SRAM macros, at 1.5 GHz (releases 1.0, 1.1 and 1.3) and at 1.6 GHz
+(release 1.2).
 
 ![Routed layout of release 1.2, g1600-a3](runs/g1600_1.png)
 
@@ -19,147 +20,50 @@ the floorplan, power grid, clock trees and scan in
 hand-off views) in [doc/integration.rst](doc/integration.rst), and the
 review findings in [doc/design_review.rst](doc/design_review.rst).
 
-## Status
+## Releases
 
-Release 1.2 is the 1.6 GHz grade of release 1.1: the same function, ports,
-pins and outline, synthesized and laid out afresh for a 625 ps `core_clk`
-(layout `g1600-a3`, [runs/g1600_1.rst](runs/g1600_1.rst)). Release 1.1
-(commit f7876a5) is an ECO on release 1.0 (commit fdd8c5f) in which
-`DROPPED` and `FRAME_ERRORS` saturate at 0xFFFF. Release 1.2 is commit
-53f8e3a, the commit that `so-r12` signed off; the commits after it change
-only records, documents, the order of the two sign-off runs in
-`make signoff` and the picture rule, none of which the layouts read.
+Release 1.1 is an ECO on release 1.0 in which `DROPPED` and `FRAME_ERRORS`
+saturate at 0xFFFF. It changes the frozen RTL and testbench only through
+the patches in [eco/eco1](eco/eco1), which make applies to a copy. Release
+1.2 is the 1.6 GHz grade of release 1.1, with the same function, ports,
+pins and outline, synthesized and laid out afresh for a 625 ps `core_clk`.
+Release 1.3 is the function of release 1.1 laid out afresh at 1.5 GHz in a
+2:1 die of at most 90,000 um2.
 
-One `make signoff` from a clean checkout of 53f8e3a, beside the locked
-limits so that the lock check was judged, rebuilt release 1.0, the ECO of
-release 1.1 and the grade, ran the two sign-off runs side by side and the
-own checks on both layouts (run `so-r12`,
-[runs/signoff_4.rst](runs/signoff_4.rst)):
+| release | commit | configuration | signing run | verdict |
+|---|---|---|---|---|
+| 1.0 | fdd8c5f | `signoff/ddm_demux.toml` | so-full4 (`make signoff`, clean clone of fdd8c5f) | SIGNOFF PASS ddm_demux: 28 passed, own checks passed |
+| 1.1 | f7876a5 | `signoff/ddm_demux_eco1.toml` | so-r14 (`make signoff SIGNOFF_CONFIGS=ddm_demux_eco1`, clean clone of f4831c4) | SIGNOFF PASS ddm_demux_eco1: 30 passed, own checks passed |
+| 1.2 | 53f8e3a | `signoff/ddm_demux_1600.toml` | so-r12 (`make signoff`, clean clone of 53f8e3a) | SIGNOFF PASS ddm_demux_1600: 29 passed, own checks passed |
+| 1.3 | open | `signoff/ddm_demux_compact.toml` | open | not yet signed off |
 
-    SIGNOFF PASS ddm_demux_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    ddm_demux_eco1: own checks passed: eco1-xprop eco1-check-floorplan eco1-slvt-share eco1-scan-shift eco1-equiv eco1-handoff-readback eco1-wrap
-    ddm_demux_1600: own checks passed: g1600-xprop g1600-check-floorplan g1600-slvt-share g1600-scan-shift g1600-equiv g1600-handoff-readback g1600-insertion
+The runs with the release bars (`signoff run --release`) passed as well,
+so-rel1 on release 1.0 (SIGNOFF PASS ddm_demux: 29 passed), so-eco1-rel on
+release 1.1 (SIGNOFF PASS ddm_demux_eco1: 30 passed) and so-r15-rel on
+release 1.2 (SIGNOFF PASS ddm_demux_1600: 30 passed). The runs so-r14 and so-r15-rel were made on the
+later commit f4831c4, and their clean builds gave the same final DEF
+digests as so-r12. The runs and their verdict lines are recorded in
+[runs/signoff_3.rst](runs/signoff_3.rst), [runs/eco_1.rst](runs/eco_1.rst)
+and [runs/signoff_4.rst](runs/signoff_4.rst), and the sign-off history of
+each release in [runs/history.rst](runs/history.rst).
 
-Release 1.2 is therefore signed off by the project's rule: one run gave
-SIGNOFF PASS on its configuration and every own check passed on its
-layout. Release 1.1's sign-off run in `so-r12` did not end: with both runs
-checking their routing at once the machine ran out of memory and the
-kernel killed it, after 26 of its checks had passed. `make signoff` now
-runs the two sign-off runs one after the other. A second such run
-(`so-r13`, commit c1fbd07) lost release 1.1's run the same way beside three
-other runs and was stopped. Release 1.1 was then signed off on its own by
-`make signoff SIGNOFF_CONFIGS=ddm_demux_eco1 SIGNOFF_JOBS=10` from a clean
-checkout of commit f4831c4 (run `so-r14`):
+## Sign-off
 
-    ddm_demux_eco1: own checks passed: eco1-xprop eco1-check-floorplan eco1-slvt-share eco1-scan-shift eco1-equiv eco1-handoff-readback eco1-wrap
-    SIGNOFF PASS ddm_demux_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-Release 1.1 is therefore signed off by the project's rule too, and its
-figures lie within 2% of those recorded in `so-eco1` (record passed). The
-two releases were signed off in two runs, `so-r12` and `so-r14`; no single
-run of `make signoff` has yet judged both to the end, since two runs side
-by side overran the memory and one after the other they take about four
-hours. The run with the release bars on the grade,
-`signoff run signoff/ddm_demux_1600.toml --release -j 6`, from a clean
-checkout of commit f4831c4 that rebuilt the three layouts to the same
-digests (`so-r15-rel`), ended in
-`SIGNOFF PASS ddm_demux_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults`,
-its figures within 2% of those that `so-r12` recorded. An earlier run with
-the release bars (`so-r12-rel`) was killed for lack of memory after 14
-passing checks.
-`so-r11`, a `make signoff` of the commit before the grade, failed only the
-lock check, because the grade's limits had since joined the locked files.
-
-Release 1.0 remains signed off ([runs/signoff_3.rst](runs/signoff_3.rst)).
-`make` rebuilds release 1.0 and release 1.1 bit for bit (final DEF digests
-1aeb8867e107d93e36409cd2883245d6 and 0f1d2ce23a8495c8b6d691ac32f80ef7, as
-`route-6` and `eco1-1`) and the grade to 6326e7b4785b589b8a53fdd96a24c35c,
-in each clean build of `so-r12` and `so-r13`. The pending list (`signoff/pending`)
-is empty.
-
-The grade's frozen check holds its ports, pins, pin order and outline to
-release 1.1's final layout (0 changes), the specification's goals hold its
-die to 461.16 x 230.58 um, and the own insertion-delay check holds its mean
-`core_clk` arrival within 10 ps of release 1.1's (+7.7 ps at SS, +4.6 ps at
-FF). Of the plan's five levers, synthesis for 625 ps closed every family
-but eight endpoints that missed by 0.012 ps on the flow's timer, useful
-skew in the tree builder got no room, and the ECO stage on the routed
-database closed the rest by 18 threshold swaps in place. Placement of the
-compensation cluster and new gather clocks were not needed.
-
-Release 1.0's and 1.1's RTL and testbench are frozen; releases 1.1 and 1.2
-change them only through the patches in [eco/eco1](eco/eco1), which make
-applies to a copy in `build/eco1/src`. Every file that release 1.0 and 1.1
-read is unchanged: the grade has its own constraints
-(`flow/constraints/func_1600.sdc`), settings and stage scripts
-(`flow/g1600`), and its own build folder (`build/g1600`).
-
-Closed for release 1.2 in `so-r12`: lock, size, design, structure,
-equiv, bench, coverage, frozen, crossings, rtl, gatesim, mutants, grid,
-placement, lvs, electrical, parasitics, slack, corners, macros, drc,
-exceptions, clocks, constrained, sdc, power, ir, routing and goals
-(antenna, rebuilt, levels, faults and record do not apply: the kit has no
-antenna rules, no view is rebuilt, the design is one level, no fault is
-listed and the run wrote the grade's first figures). The project's own
-checks pass on both layouts: on release 1.1 the four-state check on the
-patched RTL, the floorplan and scan check, the SLVT share, the scan shift
-through all 20 chains, the equivalence proof of the final netlist with the
-patched RTL, the read-back of the hand-off views and the wrap run; on the
-grade the same checks but the wrap run (the RTL is the same), and the
-`core_clk` insertion delay against release 1.1's.
-
-CI (`.ci/run`) runs the function checks on the patched copy, the release's
-flow to detailed routing beside the grade's, the ECO on the release, the
-grade's bench at 625 ps and its early sign-off, and the flow gate, floorplan
-check and proof on each layout. It leaves out the whole sign-off of the
-routed layouts, the scan shift, the hand-off views, the insertion delay and
-the wrap run, which `make signoff` covers. A local run of `.ci/run` in a
-fresh clone of commit c1fbd07 with an empty home passed (27 passed,
-0 failed, 54 minutes at four threads beside three sign-off runs; the
-release's and the grade's flows ran side by side in 392 s).
-
-Open, or known limits that sign-off does not close:
-
-- The release 1.0 testbench fails every run in the four-state simulator
-  (`make bench`): it drives the resets from 1 ns, and the RTL's assertions
-  see them unknown at the first clock edge. The sign-off command's
-  two-state simulator passes them. That bench is frozen, so the fault stays
-  in release 1.0; the release 1.1 patch drives the resets from 0.1 ns, and
-  the default build runs the patched bench, at 666.7 ps and at 625 ps
-  ([tb/README.rst](tb/README.rst)).
-- The grade's margins are thin: the flow's timer gives +2.1 ps of setup on
-  the routed layout, and the grade's insertion delay is 7.7 ps later than
-  release 1.1's at SS against the 10 ps that the drop-in allows. Its tree is
-  one level deeper than release 1.1's (927 leaf buffers against 834), and
-  two trials of the tree builder's clustering did not bring it back.
-- DRC is judged on samples. Each run of the deck judges 226 of the die's
-  1,128 windows of about 10 um. On release 1.0, twelve draws judged at
-  least 622 distinct windows (55%), with no finding; 332 of the 506 windows
-  never judged lie over the SRAM macros, which the draw seldom picks
-  ([runs/signoff_3.rst](runs/signoff_3.rst)). On the ECO's layout,
-  the draws of seeds 0 and 1 judged all three windows that the ECO's cells
-  and rerouted nets touch. The grade's layout is new, and only the draw of
-  its own sign-off runs judged it.
-- Figures that rest on the SRAM's typical-only model (its timing, its power
-  and the drop) are estimates. Current density in the grid is not judged.
-- Scan is checked for shift only. There are no capture-mode constraints, no
-  test patterns and no fault coverage figure.
-- The sign-off's own RTL proof leaves some compare points to random cycles
-  on both designs; the project's equivalence proof of each final netlist
-  proves every point.
-- No drawn mutant of sign-off's mutants check lies in the saturation
-  compares; two hand-made mutants of them fail the saturation run
-  (`make eco1-bench-bad`). The wrap run checks its packets against their
-  own fields and each other, not against the model.
-- The hand-off timing models leave out exceptions with `-through` or `-to`
-  (slightly pessimistic), and the hand-off SDC is more pessimistic than the
-  sign-off SDC at hold on the outputs (see
-  [doc/integration.rst](doc/integration.rst)).
-
-The design is one flat level, so flat timing across a hierarchy and the
-sharing of the drop limit between levels do not apply.
+`make signoff` signs off each release by one clean run of its own
+configuration, with that layout's own checks. By default it runs the
+configurations of releases 1.1, 1.2 and 1.3 one after the other, never two
+whole sign-off runs side by side, because each peaks near 16 GB of memory at its
+routing check and two overran the machine's 47 GB. Only SIGNOFF PASS from
+the machine's `signoff` command is a sign-off, and the pending list
+(`signoff/pending`) is empty.
 
 ## Targets and results
+
+Each figure names the run that made it. The release 1.2 figures come from
+so-r12 (commit 53f8e3a) and the release 1.1 figures from so-eco1 (commit
+9749c68) with its DRC draws so-eco-drc and so-eco-drc-s1. The later
+sign-off runs so-r15-rel and so-r14 repeated them within 2% (their record
+checks passed against so-r12 and so-eco1).
 
 ### Release 1.2, 1.6 GHz
 
@@ -211,6 +115,52 @@ sharing of the drop limit between levels do not apply.
 | ECO: cells added, removed, resized, moved | <= 42, 0, 0, 0 | 42, 0, 0, 0 | so-eco1 |
 | ECO: nets routed again | <= 108 | 108 | so-eco1 |
 
+### Release 1.3, compact derivative
+
+The layout is in progress; see What is open.
+
+## What is open
+
+- No single `make signoff` run has judged releases 1.1 and 1.2 together to
+  the end. They were signed off in two runs, so-r12 and so-r14, and one
+  after the other they take about four hours.
+- Release 1.3 is not yet signed off, and its layout is in progress.
+- The grade's margins are thin. The flow's timer gives +2.1 ps of setup on
+  the routed layout, and the grade's insertion delay is 7.7 ps later than
+  release 1.1's at SS against the 10 ps that the drop-in allows.
+- The grade's clock tree is one level deeper than release 1.1's (927 leaf
+  buffers against 834), and two trials of the tree builder's clustering did
+  not bring it back.
+- DRC is judged on sampled windows, 226 of the die's 1,128 in each run.
+  Twelve draws on release 1.0 judged at least 622 windows (55%) with no
+  finding, and most of those never judged lie over the SRAM macros. The
+  draws of seeds 0 and 1 judged every window that the ECO touches. The
+  grade's layout was judged only by the draw of its own sign-off runs.
+- The release 1.0 testbench fails every run in the four-state simulator
+  (`make bench`), because it drives the resets from 1 ns and the RTL's
+  assertions see them unknown at the first clock edge. That bench is
+  frozen. The release 1.1 patch drives the resets from 0.1 ns, and the
+  default build runs the patched bench ([tb/README.rst](tb/README.rst)).
+- Figures that rest on the SRAM's typical-only model (its timing, its power
+  and the drop) are estimates. Current density in the grid is not judged.
+- Scan is checked for shift only. There are no capture-mode constraints, no
+  test patterns and no fault coverage figure.
+- The sign-off's own RTL proof leaves some compare points to random cycles.
+  The project's equivalence proof of each final netlist proves every point.
+- No drawn mutant of sign-off's mutants check lies in the saturation
+  compares, and two hand-made mutants stand in (`make eco1-bench-bad`). The
+  wrap run checks its packets against their own fields and each other, not
+  against the model.
+- The hand-off timing models leave out exceptions with `-through` or `-to`
+  (slightly pessimistic), and the hand-off SDC is more pessimistic than the
+  sign-off SDC at hold on the outputs (see
+  [doc/integration.rst](doc/integration.rst)).
+
+Each item as it stood at release 1.2, with its figures and runs, is kept in
+[runs/history.rst](runs/history.rst). The design is one flat level, so flat
+timing across a hierarchy and the sharing of the drop limit between levels
+do not apply.
+
 ## Building
 
 The project needs the machine's `signoff` command (the sign-off), an
@@ -220,9 +170,9 @@ synthesis, place-and-route, simulation and equivalence tools listed in
 them.
 
     make model-test      # reference model tests
-    make bench           # the release 1.0 testbench in the simulator (fails at reset, see above)
+    make bench           # the release 1.0 testbench in the simulator (fails at reset, see What is open)
     make place           # synthesis to detailed placement
-    make                 # every result from the committed files: release 1.0, the ECO and the grade
+    make                 # every result from the committed files: releases 1.0 to 1.3
     make gds             # release 1.0 alone, to GDS
     make eco1            # release 1.1: the patched copy, its synthesis and the ECO on release 1.0
     make eco1-bench      # the release 1.1 testbench in the simulator
@@ -234,11 +184,18 @@ them.
     make g1600-bench     # the release 1.1 testbench at 625 ps
     make g1600-handoff   # the views of release 1.2, named ddm_demux_1600.*
     make g1600-own-checks # the own checks on the grade's layout, the insertion delay among them
-    make signoff         # a clean rebuild of all three, the whole sign-off of releases 1.1 and 1.2
-                         # side by side, and the own checks on both layouts
+    make compact         # release 1.3: the patched copy laid out in the compact die, to GDS
+    make compact-handoff # the views of release 1.3, named ddm_demux_compact.*
+    make compact-own-checks # the own checks on the compact layout
+    make signoff         # a clean rebuild, then the whole sign-off of releases 1.1, 1.2 and 1.3 one
+                         # after the other, each with the own checks on its layout
+    make signoff SIGNOFF_CONFIGS=ddm_demux_compact  # release 1.3 alone
     bash .ci/run         # what CI runs
 
 Release 1.0 is built by `make gds`, release 1.1 by `make eco1` (which builds
-release 1.0 first) and release 1.2 by `make g1600`. `make` builds all three.
+release 1.0 first), release 1.2 by `make g1600` and release 1.3 by
+`make compact`. `make` builds all four. CI (`.ci/run`) leaves out the
+whole sign-off of the routed layouts, the scan shift, the hand-off views,
+the insertion delay and the wrap run, which `make signoff` covers.
 
 Build results go to `build/`. Runs and their records are in [runs/](runs/).
