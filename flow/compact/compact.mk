@@ -239,3 +239,27 @@ compact-first-route: $(COMPACT_RESULTS)/4_3_placed.odb flow/compact/first_route.
 	$(call compact-report,../compact/first_route,4_first_route)
 	$(PYTHON) scripts/congestion_regions.py $(COMPACT_REPORTS)/4_placed/first_route.rpt $(COMPACT_LOGS)/4_first_route.log \
 		$(COMPACT_RESULTS)/4_3_placed.def
+
+# GATHER
+# The grade's gather report on the derivative's routed layout: each bank's SRAM and select leads against the
+# lane registers, the worst setup into the lanes at SS and hold from the selects at FF.
+.PHONY: compact-gather-report
+
+compact-gather-report: compact-route-report
+	@for corner in SS FF; do \
+		rm -f $(COMPACT_REPORTS)/6_3_eco/gather_$$corner.txt; \
+		REPORT_STAGE=6_3_eco REPORT_CORNER=$$corner $(COMPACT_ENV) COMPACT_STAGE=flow/g1600/gather_report.tcl \
+			$(PNR_RUN) flow/compact/stage.tcl > $(COMPACT_LOGS)/6_gather_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in SS FF; do \
+		cat $(COMPACT_REPORTS)/6_3_eco/gather_$$corner.txt || exit 1; \
+	done
+
+# SOUTH BAND
+# Routed wire by layer in the south band and over the south half of banks 6 and 7.
+.PHONY: compact-layer-use
+
+compact-layer-use: $(COMPACT_RESULTS)/6_3_eco.odb flow/compact/layer_use.tcl
+	$(call compact-report,../compact/layer_use,6_layer_use)
+	@grep -A6 -E '^(south band|banks 6 and 7)' $(COMPACT_LOGS)/6_layer_use.log
