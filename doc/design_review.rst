@@ -267,3 +267,81 @@ configuration.
        room at release 1.1's count).
      - the record *Speed grade 1600: layout at 625 ps*, with an entry for
        each attempt (``g1600-a1`` to ``g1600-a3``) and its SLVT share
+
+Review of the compact derivative
+--------------------------------
+
+The plan for the compact derivative (release 1.3) was reviewed against the
+requirements and the whole plan, with its section on the derivative under
+review. Two serious and two moderate faults held. Each is fixed in the
+derivative's plan, its limits or its sign-off configuration, and none
+eases a requirement of the released designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - On a 423.36 um south edge every pin moves, ``cube_tdata[255]`` by
+       about +36 um, ``res_tvalid`` by +42 um and ``res_tdata[511]`` by
+       -38 um, and the last 67 of release 1.1's pin positions lie beyond
+       the die. A fabric pinned for release 1.1 cannot abut them, and the
+       4 fF loads and the port budgets would no longer describe the
+       interface.
+     - serious
+     - The cost-reduced chip pins its fabric to the derivative's pin table,
+       which is part of the hand-off. Ports, edges and order are kept
+       against release 1.1's final layout.
+     - frozen (``ports``, ``pin_order``) in the derivative's sign-off; the
+       pin table of the integration notes, generated from the final
+       layout by ``scripts/pin_table.py`` (``make compact-pin-table``);
+       ``make compact-check-floorplan``, which holds the control pins
+       within the centre column's span
+   * - C2
+     - At 56% starting utilization a 90,000 um2 die leaves 5,712 um2 for
+       cells beside 44,688 um2 of macros, 38% of the design's 14,886 um2. A
+       floorplan check or a document that kept 56% for the derivative would
+       fail, or be changed without a record.
+     - serious
+     - The outline is the derivative's own requirement, stated in the
+       specification with its reason (a 2:1 die of at most 90,000 um2,
+       about 66.5%), while 56% stays the requirement of releases 1.0 to
+       1.2. The derivative's locked limits carry the area and the aspect
+       window.
+     - the goals ``die_area_um2`` and ``die_aspect`` in the derivative's
+       sign-off; ``make compact-check-floorplan`` in CI, held to the
+       derivative's outline and utilization, and seen to fail on release
+       1.1's layout (``make compact-check-floorplan-bad``)
+   * - C3
+     - A 12.7 um band has about 462 horizontal tracks on M4 and M6. About
+       400 result bits run east of the centre column at a 0.41 um pin step
+       and about 270 write bits run to the outer banks. With the write bus
+       moved over the macros, the result bus alone would take 86% of the
+       band beside 515 result registers and their clock branch.
+     - moderate
+     - The plan has the result bus on M6 over the outer half of banks 6
+       and 7 and the write bus in the band, with the M6 straps at the
+       release's pitch there. The router found room for both without a
+       guide, so none was added.
+     - the congestion by layer and region at the first global route and
+       the wire by layer in the south band and over banks 6 and 7, in the
+       record *Compact derivative: layout in a 423.36 x 211.68 um die*
+       (``make compact-first-route``, ``make compact-layer-use``); zero
+       overflow before detailed routing. The router was given no guide
+       for either bus, and no layer is more than 36% used in either region.
+   * - C4
+     - 784 rows by 7,840 sites was called the largest 2:1 die under
+       90,000 um2, but 785 by 7,850 (89,846 um2) and, within the aspect
+       window, 786 by 7,853 (89,994 um2) are larger. The band and fill
+       figures of the release were measured on the die, not the core.
+     - moderate
+     - The plan keeps 784 rows by the flow's even-row rule and names the
+       two larger outlines as room if the floorplan needs it. The table is
+       restated on the core.
+     - the outline derivation in the physical design note (Compact
+       derivative, Outline), from the patched copy's synthesis

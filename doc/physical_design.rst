@@ -406,7 +406,7 @@ cross the macros on M5 to M7.
 
 * Global routing, a repair on the global routes (design rules, setup at SS,
   hold at FF, SLVT budget) and detailed routing (``route.tcl``). In the current
-  layout the first global route overflowed on 7,126 edges, four extra passes
+  layout the first global route overflowed on 7,329 edges, four extra passes
   cleared it, and the detailed router ended with no violations.
 * Shift-mode repair (``shift_repair.tcl``). The earlier stages repair under
   the functional constraints, where the scan inputs are held and the reset
@@ -728,6 +728,196 @@ method (1.88% in ``so-full3``) and to 2.86% by our own estimate (2.69% at
 latter. These are the plan's estimates. Sign-off measured 204.3 mW and a
 drop of 1.86% on VDD and 1.89% on VSS on ``g1600-a3`` in ``so-r12``, also
 estimates, since they rest on the SRAM's typical view.
+
+Compact derivative
+------------------
+
+Release 1.3 has the function of release 1.1, from the same patched copy of
+the sources, synthesized and laid out afresh at 1.5 GHz in a 2:1 die of at
+most 90,000 um2, for the cost-reduced version of the radar processor. It
+keeps release 1.1's ports and their edges and order, and its pins take new
+positions, to which the chip's cube fabric is pinned (the integration notes,
+Compact derivative). ``make compact`` builds it in ``build/compact``, and
+sign-off judges it as ``ddm_demux_compact``
+(``signoff/ddm_demux_compact.toml``). Its layout is ``compact-a1``, and the
+record *Compact derivative: layout in a 423.36 x 211.68 um die* gives the
+reports of its attempts.
+
+Flow
+~~~~
+
+* Synthesis reads the patched copy with the release's constraints. It gives
+  the same netlist as the patched copy's synthesis for release 1.1.
+* Every stage runs the release's stage script through
+  ``flow/compact/stage.tcl``, which reads ``flow/compact/settings.tcl``
+  each time the script reads the release's settings. The settings give the
+  die and the centre column. The floorplan script derives the macros, the
+  bands, the pins and the grid from them, as it does for the release.
+* The ECO stage (``flow/compact/route_eco.tcl``) and the fill stage
+  (``flow/compact/finish.tcl``) are the grade's, so that the last
+  violations are repaired on the routed database. In ``compact-a1`` the ECO
+  stage found none.
+
+Outline
+~~~~~~~
+
+The starting utilization counts the patched copy's synthesized cells
+(14,817 um2) and the macros (44,688 um2), 59,505 um2 in all. The rows are
+0.27 um high and the sites 0.054 um wide, and the flow keeps an even number
+of rows. An exact 2:1 die of 2n rows is 0.54n um high and 1.08n um wide, so
+its area is 0.5832 n2 um2, and n = 392 is the largest under 90,000 um2.
+
+==============================  ==========================================
+item                            value
+==============================  ==========================================
+rows, sites                     784 rows of 7,840 sites
+die                             423.36 x 211.68 um, 89,617 um2
+starting utilization            0.664 (59,505 / 89,617)
+core, after the release's       421.20 x 207.36 um (87,340 um2)
+insets of 1.08 and 2.16 um
+cells and macros on the core    73% in the routed layout
+after scan, tree and repair     (64,165 um2 of ``compact-a1``)
+==============================  ==========================================
+
+Two larger outlines remain within the limits if a later layout needs room:
+785 rows of 7,850 sites (423.90 x 211.95 um, 89,846 um2), which breaks the
+even-row rule, and 786 rows of 7,853 sites (424.06 x 212.22 um,
+89,994 um2, a ratio of 1.998), which the aspect window of 1.99 to 2.01
+allows. Neither was needed.
+
+Macros and bands
+~~~~~~~~~~~~~~~~
+
+The arrangement is the release's, compressed. The floorplan script places
+the banks against the core's edges and the centre column, and the column
+is 95 um wide (``centre_column``):
+
+================  =========  =========  =========  =========
+macro west edge   bank 0, 2  bank 1, 3  bank 4, 6  bank 5, 7
+================  =========  =========  =========  =========
+A (um)            1.080      83.646     259.200    341.712
+B (um)            48.330     130.896    306.450    388.962
+================  =========  =========  =========  =========
+
+===========================  ===============  =================
+region (on the core)         release 1.1      compact
+===========================  ===============  =================
+die                          461.16 x 230.58  423.36 x 211.68
+centre column                100.02 um        95.05 um
+gap between a side's banks   18.48, 18.43 um  2.07, 2.01 um
+south band                   21.91 um         12.46 um
+north band                   22.36 um         12.91 um
+middle channel               13.99 um         13.99 um
+gather band                  88.0 um          88.0 um
+===========================  ===============  =================
+
+The rows land at y = 14.616 um (south) and 112.608 um (north). The gaps
+between the two banks of a side and between bank 5 and the core's east edge
+are narrower than a tap pair, so they are blocked (six blockages). The
+gather band runs from y = 61.62 to 149.61 um.
+
+The plan put the ring node at the top of the centre column. The placer put
+it in bank 4's channel and the middle channel instead (mean at 294.5,
+129.8 um). A region that held it to the top of the centre column
+(``compact-a2``) halved the congestion of the middle channel at the first
+global route but gave a wider spread of the clock at the port registers
+(40 ps at SS) and less setup margin, so the release keeps the placer's
+choice.
+
+Pins
+~~~~
+
+The pins are placed by the release's script on the new die, so the order,
+the edges, the layer and the rules for the north edge are the release's.
+The south edge carries the same 814 pins:
+
+=========================================  =====  ==================  =========
+group                                      pins   x (um)              step (um)
+=========================================  =====  ==================  =========
+cube, then candidates (data, control)      299    4.00 to 208.67      0.688
+results (control, then data)               515    210.68 to 419.34    0.408
+=========================================  =====  ==================  =========
+
+The cube control pins lie at x = 183.9 to 185.3 um, the candidate control
+pins at 208.0 and 208.7 um and the result control pins at 210.7 to
+211.5 um, all within the centre column (164.15 to 259.20 um), which
+``make compact-check-floorplan`` checks. ``core_clk`` is at x = 211.692 um
+on the north edge. The table of every pin's place, generated from the
+final layout, is in the integration notes.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the release's, derived by the same script from the new die. Its
+M9 pairs stand at the same 43.2 um pitch, ten pairs in the 423.36 um width,
+and the M5, M6 and M8 straps keep the release's widths and pitches. The
+dense M6 pitch under and over the gather band therefore stays as it is, so
+the SRAMs' M5 legs stay within 10.8 um of an M6 strap of their rail.
+
+The bump array (``signoff/bumps_compact.toml``, generated by
+``scripts/compact_bumps.py``) keeps the release's 43.2 um pitch and pads:
+
+* Ten columns on the M9 pairs, at x = 5.88 + 43.2k um (VDD) and
+  3.08 + 43.2k um (VSS), and five rows centred on the die's height, at
+  y = 19.44 + 43.2k um, 50 bumps a rail.
+* A bump's 16 um pad is given as nine feed points along its strap, 450 a
+  rail.
+
+The same power falls on 16% less area, fed from 50 bumps a rail instead of
+55, so each bump carries about 10% more current. Scaled that way, our own
+estimate of the release's drop (2.69%, Drop budget) comes to about 2.96%,
+with 0.3 mV of the 21 mV left, and sign-off's measure of release 1.1
+(1.88%) to about 2.1%. The scaled estimate was not recomputed on the new
+grid. Sign-off measured 2.49% on VDD (17.5 mV) and 2.47% on VSS on
+``compact-a1``, with the worst point at a clock leaf buffer in the middle
+channel (294.2, 99.6 um), where the gather band keeps the M6 straps sparse.
+That leaves 3.5 mV of the limit. The figures rest on the SRAM's typical
+view and are estimates.
+
+Clock tree and arrivals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by the release's script. The plan expected a smaller
+insertion delay on the smaller die, but it came out larger: the mean
+``core_clk`` arrival at the registers is 305.2 ps late at SS and 172.1 ps
+early at FF, against 283.1 ps and 160.3 ps in release 1.1, 22.1 and 11.8 ps
+later (``make compact-insertion`` and the release's own measure, on the
+routed layouts with the flow's extraction). The builder made the tree
+deeper, with levels up to 10 in its buffer names against 8 in release 1.1
+and 886 leaf buffers against 846, which accounts for the later arrival at
+about one buffer level, though that was not proved buffer by buffer. No
+bound applies, since the derivative has its own place in its chip, and the
+integration notes give its arrivals. The port registers lie within 21 ps of
+each other at SS and 19 ps at FF, and the registers as a whole within 40.5
+and 31.1 ps.
+Each bank's SRAM clock buffer was fed for the release's lead of 100 ps
+ahead of the lane registers, and the leads came out between 93.2 ps
+(bank 5) and 113.9 ps (bank 6) at SS.
+
+Gather
+~~~~~~
+
+The west and east banks stand about 18 um closer to the centre column than
+in the release, so the gather is shorter. At SS on the routed layout every
+bank keeps at least 46.9 ps of setup from its SRAMs into the lane registers
+(bank 5) and 37.3 ps from its select registers (bank 4). Hold from the
+selects is at least 19.3 ps at FF, and at least 73.5 ps into the energy
+unit (``make compact-gather-report``; the record gives every bank). No bank
+needed a lead of its own.
+
+Congestion
+~~~~~~~~~~
+
+At the first global route of the placed layout, the router's first pass
+found 8,387 edges short of tracks, against 6,277 for release 1.0's placed
+layout by the same script, and 310 remained after its first pass
+(``make compact-first-route``). Of those, 213 lay in the middle channel
+next to the centre column, 16 over the macro rows, 6 in the centre column
+and 4 in the south band. In the routing stage the first pass overflowed on
+8,936 edges against release 1.0's 7,329, and five passes cleared it. On the
+routed layout no layer carries more than 36% of its tracks in the south
+band or over the south half of banks 6 and 7 (``make compact-layer-use``).
+The router was given no guide for the result or the write bus.
 
 Hierarchy
 ---------

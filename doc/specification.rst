@@ -44,7 +44,10 @@ at 0xFFFF, where release 1.0 wrapped them modulo 2^16. Nothing else differs.
 Release 1.2 changes no function. It is the 1.6 GHz grade of release 1.1,
 built from the same patched sources, synthesized for a 625 ps ``core_clk``
 and laid out afresh in release 1.1's outline and pins (the physical design
-note, Speed grade 1.6 GHz).
+note, Speed grade 1.6 GHz). Release 1.3, the compact derivative, changes no
+function either. It is release 1.1 at 1.5 GHz, from the same patched
+sources, laid out afresh in a smaller die for the cost-reduced version of
+the radar processor (the physical design note, Compact derivative).
 
 Function
 --------
@@ -365,5 +368,14 @@ and fixed at RTL freeze: a 2:1 die at 56% starting utilization, the banks in
 two rows with the read pins facing a middle channel, the rotation and the lane
 registers in a centre column, the three wide interfaces on the south edge in
 the order cube, candidates, results, and the ring, clocks and scan pins north.
+
+The outline of releases 1.0 to 1.2 is a 2:1 die at 56% starting
+utilization. The compact derivative has its own outline requirement, because
+the cost-reduced chip has room for this block in at most 90,000 um2: a 2:1
+die (width over height from 1.99 to 2.01) of at most 90,000 um2, which is
+about 66.5% starting utilization with the same cells and macros. Its ports,
+pin edges and pin order are release 1.1's, and its pin positions are its
+own. The cost-reduced chip pins its cube fabric to the derivative's pin
+table (the integration notes, Compact derivative).
 Scan has 20 chains of at most 1,500 flops, chain 0 on ``ring_clk`` and chains
 1 to 19 on ``core_clk``.
