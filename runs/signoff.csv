@@ -29,6 +29,22 @@ ddm_demux_1600,setup_slack_ns,0.003516
 ddm_demux_1600,synth_cells,96904
 ddm_demux_1600,timed_endpoints,109002
 ddm_demux_1600,wire_length_um,1.43989e+06
+ddm_demux_compact,bench_candidate_interval,288
+ddm_demux_compact,bench_idle_latency,342
+ddm_demux_compact,cell_area_um2,19223.6
+ddm_demux_compact,core_area_um2,87340
+ddm_demux_compact,die_area_um2,89616.8
+ddm_demux_compact,die_aspect,2
+ddm_demux_compact,excepted_endpoints,1240
+ddm_demux_compact,exceptions,32
+ddm_demux_compact,hold_slack_ns,0.007827
+ddm_demux_compact,max_delays_ns,10.6667
+ddm_demux_compact,period_ns,0.6667
+ddm_demux_compact,power_mw,191.738
+ddm_demux_compact,setup_slack_ns,0.023632
+ddm_demux_compact,synth_cells,96246
+ddm_demux_compact,timed_endpoints,109002
+ddm_demux_compact,wire_length_um,1.35427e+06
 ddm_demux_eco1,bench_candidate_interval,288
 ddm_demux_eco1,bench_idle_latency,342
 ddm_demux_eco1,cell_area_um2,19033.7
