@@ -39,6 +39,12 @@ release  what changed for the integrator
          function, registers, ports and pins of release 1.1. It is built with
          ``make g1600``, and its views carry the grade's name
          (``make g1600-handoff``, in ``build/g1600/handoff``).
+1.3      The compact derivative of release 1.1 for the cost-reduced chip:
+         ``core_clk`` at 1.5 GHz, the function, registers and ports of
+         release 1.1 in a die of 423.36 x 211.68 um, with new pin positions
+         (Compact derivative). It is built with ``make compact``, and its
+         views carry its name (``make compact-handoff``, in
+         ``build/compact/handoff``).
 =======  =========================================================================
 
 Release 1.2
@@ -619,6 +625,15 @@ their names (``ddm_demux_1600_SS`` and so on), so that a library name
 stands for one grade. ``make g1600-handoff-readback`` reads them back as
 below. On ``g1600-a1`` the abstract's 928 pins were all reachable.
 
+``make compact-handoff`` writes the views of release 1.3 from the compact
+layout to ``build/compact/handoff`` in the same way, as
+``ddm_demux_compact.gds`` and so on, with the timing models' libraries named
+``ddm_demux_compact_SS``, ``_TT`` and ``_FF``. The cell, the module and the
+ports keep the name ``ddm_demux``. ``make compact-handoff-readback`` reads
+them back on ``compact-a1``: all 928 pins of the abstract were reachable, and the
+hand-off SDCs left 447.0 ps of setup at the inputs and 400.7 ps at the
+outputs at SS, and 22.2 ps and 24.0 ps of hold at FF, in functional mode.
+
 Release 1.0's views are those of layout ``route-6``. A clean checkout of the
 release commit rebuilds that layout exactly and writes the views from it (the
 record *sign-off 3: closure and release 1.0*). Release 1.1's are those of
@@ -674,6 +689,91 @@ The timing models keep the SRAM's 10% derate, which stands in for the corners
 that its typical-only view lacks. They also leave out the exceptions that
 have ``-through`` or ``-to``, which makes them slightly pessimistic (the
 physical design note, Hand-off views).
+
+Compact derivative
+------------------
+
+Release 1.3 is release 1.1 laid out afresh for the cost-reduced version of
+the radar processor, which has room for this block in at most 90,000 um2.
+It does not drop into release 1.1's place. Its function, registers, cycle
+counts, scan chains, modes, routing layers, port budgets and loads are
+release 1.1's, and so are its ports, their edges and their order. The die,
+the pin positions, the grid's extents, the bump array and the clock tree are
+its own.
+
+==========================  ==================================================
+item                        release 1.3
+==========================  ==================================================
+die                         423.36 x 211.68 um (89,617 um2), a ratio of 2.000
+``core_clk``                666.7 ps, as release 1.1
+port budgets and loads      as release 1.1 (Port budgets): 300, 250 and
+                            330 ps on the cube, candidate and result
+                            interfaces, 4 fF on the south outputs
+views                       ``ddm_demux_compact.*`` (``make compact-handoff``)
+sign-off                    ``ddm_demux_compact``
+==========================  ==================================================
+
+Pin table
+~~~~~~~~~
+
+Every pin keeps its edge and its place in the order, and moves, by up to
+about 42 um on the south edge. The cube fabric of the cost-reduced chip is
+pinned to the table below, which ``scripts/pin_table.py`` writes from the
+final layout (``make compact-pin-table``). The fabric abuts these positions,
+so the 4 fF loads and the port budgets hold as for release 1.1. The south
+edge runs from the cube pins (x = 4.00 to 208.67 um, a step of about
+0.688 um) to the result pins (210.68 to 419.34 um, about 0.408 um), and
+every control pin lies within the centre column (164.15 to 259.20 um). The
+abstract LEF holds the same positions.
+
+.. include:: compact_pins.rst
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The chip's tree for the cost-reduced chip is balanced to this block's own
+arrivals. The mean ``core_clk`` arrival on the routed layout, by the flow's
+extraction (``make compact-insertion``), is:
+
+=====================  =====  ================  ================
+registers              count  SS late (ps)      FF early (ps)
+=====================  =====  ================  ================
+all ``core_clk``       24251  305.2 (288.6 to   172.1 (160.2 to
+                              329.1)            191.2)
+port registers         815    319.4 (308.1 to   184.2 (172.1 to
+                              329.1)            191.2)
+cube inputs            264    313.0             180.4
+candidate inputs       33     314.9             179.7
+result outputs         515    323.0             186.5
+=====================  =====  ================  ================
+
+These are 22.1 ps (SS) and 11.8 ps (FF) later than release 1.1's, so a
+chip tree balanced for release 1.1 does not fit this block. No bound applies
+to them.
+
+Drop and power
+~~~~~~~~~~~~~~
+
+The grid, its widths and its pitches are release 1.1's (Power), with ten M9
+pairs at x = 5.88 + 43.2k um (VDD) and 3.08 + 43.2k um (VSS), k = 0 to 9.
+The drop figures assume a bump array of the same 43.2 um pitch over them,
+ten columns by five rows centred at y = 19.44 + 43.2k um, 50 bumps a rail,
+each pad given as nine feed points (``signoff/bumps_compact.toml``).
+
+=========================  ============================  =======
+figure                     value                         run
+=========================  ============================  =======
+static drop, VDD           2.49% of 0.7 V (17.5 mV)      so-c1
+static drop, VSS           2.47% of 0.7 V (17.3 mV)      so-c1
+limit on each rail         3% (21 mV)
+power at the workload      191.7 mW                      so-c1
+of it SRAM                 164.5 mW                      so-c1
+=========================  ============================  =======
+
+The drop is higher than release 1.1's because the same power falls on 16%
+less area from 10% fewer bumps. It leaves 3.5 mV of the limit, and the
+chip's drop from its bumps to the M9 straps adds to it. Power and drop are
+estimates, since they rest on the SRAM's typical view.
 
 Known limits and estimates
 --------------------------

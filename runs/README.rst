@@ -56,6 +56,12 @@ so-r12-rel         sign-off, release   n/a     n/a      n/a    n/a       0     n
 so-r13             sign-off, whole     n/a     n/a      n/a    n/a       n/a   n/a     n/a      signoff_4.rst
 so-r14             sign-off, whole     16.8    0.0      8.2    n/a       0     63,722  96,246   signoff_4.rst
 so-r15-rel         sign-off, release   3.5     0.0      8.2    n/a       0     64,010  96,904   signoff_4.rst
+compact-a1 placed  detailed placement  -34.1   -389.0   9.9    0         n/a   62,752  112,639  compact_1.rst
+compact-a1         GDS                 18.8    0.0      8.4    0         0     64,165  126,562  compact_1.rst
+so-c0              sign-off, partial   23.6    0.0      7.8    n/a       n/a   n/a     n/a      compact_1.rst
+compact-a2         GDS                 11.7    0.0      7.9    0         0     64,235  127,648  compact_1.rst
+so-c1, stopped     sign-off, stopped   n/a     n/a      n/a    n/a       n/a   n/a     n/a      signoff_5.rst
+so-c1              sign-off, whole     23.6    0.0      7.8    n/a       0     63,912  96,246   signoff_5.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and

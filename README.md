@@ -10,7 +10,7 @@ with the fold compensated. It is one flat ASAP7 block with sixteen 256 x 256
 SRAM macros, at 1.5 GHz (releases 1.0, 1.1 and 1.3) and at 1.6 GHz
 (release 1.2).
 
-![Routed layout of release 1.2, g1600-a3](runs/g1600_1.png)
+![Routed layout of release 1.3, compact-a1](runs/compact_1.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports, registers and formats are in [doc/interface.rst](doc/interface.rst),
@@ -35,9 +35,10 @@ Release 1.3 is the function of release 1.1 laid out afresh at 1.5 GHz in a
 | 1.0 | fdd8c5f | `signoff/ddm_demux.toml` | so-full4 (`make signoff`, clean clone of fdd8c5f) | SIGNOFF PASS ddm_demux: 28 passed, own checks passed |
 | 1.1 | f7876a5 | `signoff/ddm_demux_eco1.toml` | so-r14 (`make signoff SIGNOFF_CONFIGS=ddm_demux_eco1`, clean clone of f4831c4) | SIGNOFF PASS ddm_demux_eco1: 30 passed, own checks passed |
 | 1.2 | 53f8e3a | `signoff/ddm_demux_1600.toml` | so-r12 (`make signoff`, clean clone of 53f8e3a) | SIGNOFF PASS ddm_demux_1600: 29 passed, own checks passed |
-| 1.3 | open | `signoff/ddm_demux_compact.toml` | open | not yet signed off |
+| 1.3 | f6a291c | `signoff/ddm_demux_compact.toml` | so-c1 (`make signoff SIGNOFF_CONFIGS=ddm_demux_compact`, clean clone of f6a291c) | SIGNOFF PASS ddm_demux_compact: 29 passed, own checks passed |
 
-The runs with the release bars (`signoff run --release`) passed as well,
+The runs with the release bars (`signoff run --release`) of releases 1.0
+to 1.2 passed as well,
 so-rel1 on release 1.0 (SIGNOFF PASS ddm_demux: 29 passed), so-eco1-rel on
 release 1.1 (SIGNOFF PASS ddm_demux_eco1: 30 passed) and so-r15-rel on
 release 1.2 (SIGNOFF PASS ddm_demux_1600: 30 passed). The runs so-r14 and so-r15-rel were made on the
@@ -63,7 +64,8 @@ Each figure names the run that made it. The release 1.2 figures come from
 so-r12 (commit 53f8e3a) and the release 1.1 figures from so-eco1 (commit
 9749c68) with its DRC draws so-eco-drc and so-eco-drc-s1. The later
 sign-off runs so-r15-rel and so-r14 repeated them within 2% (their record
-checks passed against so-r12 and so-eco1).
+checks passed against so-r12 and so-eco1). The release 1.3 figures come
+from so-c1 (commit f6a291c).
 
 ### Release 1.2, 1.6 GHz
 
@@ -115,16 +117,49 @@ checks passed against so-r12 and so-eco1).
 | ECO: cells added, removed, resized, moved | <= 42, 0, 0, 0 | 42, 0, 0, 0 | so-eco1 |
 | ECO: nets routed again | <= 108 | 108 | so-eco1 |
 
-### Release 1.3, compact derivative
+### Release 1.3, compact derivative, 1.5 GHz
 
-The layout is in progress; see What is open.
+Layout `compact-a1` ([runs/compact_1.rst](runs/compact_1.rst)), signed off
+in so-c1 ([runs/signoff_5.rst](runs/signoff_5.rst)).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core_clk setup, SS, 5% OCV, 20 ps uncertainty | >= 0 ps | +23.6 ps | so-c1 |
+| hold, every corner and mode | >= 0 ps | +7.8 ps (FF) | so-c1 |
+| shift mode setup, SS, 100 MHz | >= 0 ps | +1,474 ps | so-c1 |
+| port-register skew | <= 33 ps | 23.4 ps | so-c1 |
+| clock-pin slew (TT) | <= 60 ps | 39.1 ps | so-c1 |
+| slew, SS | <= 320 ps | 286 ps | so-c1 |
+| static IR drop per rail, bump array | <= 3% | 2.49% VDD, 2.47% VSS (estimate) | so-c1 |
+| SLVT share of cells | <= 25% | 20.6% | so-c1, `make compact-slvt-share` |
+| DRC, router and deck | 0 | 0 and 0 (deck: 190 of 946 windows, one draw) | so-c1 |
+| signals on M1 to M7, power on M8 and M9 | | M2 to M7, M8 and M9 | so-c1 |
+| scan chains | 20, <= 1,500 flops | 543 and 1,276 to 1,277 | so-c1, `make compact-scan-shift` |
+| candidate interval, one engine | <= 288 cycles | 288 cycles | so-c1 bench |
+| acceptance to first beat | <= 360 cycles | 342 cycles | so-c1 bench |
+| synthesized cells of the patched copy (ENGINES = 1) | 172,000 | 96,246 | so-c1 |
+| die | 2:1 (1.99 to 2.01), <= 90,000 um2 | 423.36 x 211.68 um, 89,617 um2, 0.664 at synthesis | so-c1, `make compact-check-floorplan` |
+| ports and pin order against release 1.1 | 0 changes | 0 changes | so-c1 frozen |
+| core_clk insertion delay, mean at SS and FF | reported | 305.2 ps, 172.1 ps | so-c1, `make compact-insertion` |
+| power at the workload | (estimate) | 191.7 mW | so-c1 |
+| line and branch coverage | 90% | 99.6%, 99.2% | so-c1 |
+| mutants caught | | 100%, control 100% | so-c1 |
 
 ## What is open
 
 - No single `make signoff` run has judged releases 1.1 and 1.2 together to
   the end. They were signed off in two runs, so-r12 and so-r14, and one
   after the other they take about four hours.
-- Release 1.3 is not yet signed off, and its layout is in progress.
+- Release 1.3's run with the release bars (so-c2-rel) is in
+  [runs/signoff_5.rst](runs/signoff_5.rst).
+- Release 1.3's clock insertion delay is 22 ps (SS) and 12 ps (FF) later
+  than release 1.1's, though the die is smaller. Its tree is deeper, and
+  the cause was not traced further. The plan's place for the ring node, at
+  the top of the centre column, was tried and left (`compact-a2`), since it
+  widened the clock spread at the port registers to 40 ps.
+- Release 1.3's static drop, 2.49%, leaves 3.5 mV of the 3% limit, and
+  our own scaled estimate (2.96%) leaves 0.3 mV. The estimate was not
+  recomputed on the new grid.
 - The grade's margins are thin. The flow's timer gives +2.1 ps of setup on
   the routed layout, and the grade's insertion delay is 7.7 ps later than
   release 1.1's at SS against the 10 ps that the drop-in allows.
