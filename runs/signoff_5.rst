@@ -29,7 +29,9 @@ Runs
 
 ``so-c2-rel``
     In a fresh clone of 4941cb3: ``make eco1 compact``, then
-    ``signoff run signoff/ddm_demux_compact.toml --release -j 10``.
+    ``signoff run signoff/ddm_demux_compact.toml --release -j 10``. The
+    clean build gave the same three final DEF digests as ``so-c1``. It took
+    56 minutes, beside two or three drc draws on release 1.2.
 
 ``drc-g-s1`` to ``drc-g-sN``
     ``signoff run signoff/ddm_demux_1600.toml --only drc --seed N`` with its
@@ -55,8 +57,16 @@ to the pin order against release 1.1's final layout. The goals passed:
 342 (at most 360), ``die_area_um2`` 89,617 (at most 90,000) and
 ``die_aspect`` 2.00 (1.99 to 2.01). Release 1.3 is signed off by this run.
 
-Release 1.3 with the release bars in ``so-c2-rel``: the run had not ended
-when this record was written.
+Release 1.3 with the release bars in ``so-c2-rel``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       2 of 2 items passed, 511 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ddm_demux_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with those that ``so-c1``
+wrote, and all 18 held.
 
 Figures of release 1.3
 ----------------------

@@ -37,15 +37,17 @@ Release 1.3 is the function of release 1.1 laid out afresh at 1.5 GHz in a
 | 1.2 | 53f8e3a | `signoff/ddm_demux_1600.toml` | so-r12 (`make signoff`, clean clone of 53f8e3a) | SIGNOFF PASS ddm_demux_1600: 29 passed, own checks passed |
 | 1.3 | f6a291c | `signoff/ddm_demux_compact.toml` | so-c1 (`make signoff SIGNOFF_CONFIGS=ddm_demux_compact`, clean clone of f6a291c) | SIGNOFF PASS ddm_demux_compact: 29 passed, own checks passed |
 
-The runs with the release bars (`signoff run --release`) of releases 1.0
-to 1.2 passed as well,
+The runs with the release bars (`signoff run --release`) passed as well,
 so-rel1 on release 1.0 (SIGNOFF PASS ddm_demux: 29 passed), so-eco1-rel on
-release 1.1 (SIGNOFF PASS ddm_demux_eco1: 30 passed) and so-r15-rel on
-release 1.2 (SIGNOFF PASS ddm_demux_1600: 30 passed). The runs so-r14 and so-r15-rel were made on the
+release 1.1 (SIGNOFF PASS ddm_demux_eco1: 30 passed), so-r15-rel on
+release 1.2 (SIGNOFF PASS ddm_demux_1600: 30 passed) and so-c2-rel on
+release 1.3 (SIGNOFF PASS ddm_demux_compact: 30 passed, record passed
+against so-c1, clean clone of 4941cb3). The runs so-r14 and so-r15-rel were made on the
 later commit f4831c4, and their clean builds gave the same final DEF
 digests as so-r12. The runs and their verdict lines are recorded in
-[runs/signoff_3.rst](runs/signoff_3.rst), [runs/eco_1.rst](runs/eco_1.rst)
-and [runs/signoff_4.rst](runs/signoff_4.rst), and the sign-off history of
+[runs/signoff_3.rst](runs/signoff_3.rst), [runs/eco_1.rst](runs/eco_1.rst),
+[runs/signoff_4.rst](runs/signoff_4.rst) and
+[runs/signoff_5.rst](runs/signoff_5.rst), and the sign-off history of
 each release in [runs/history.rst](runs/history.rst).
 
 ## Sign-off
@@ -150,8 +152,6 @@ in so-c1 ([runs/signoff_5.rst](runs/signoff_5.rst)).
 - No single `make signoff` run has judged releases 1.1 and 1.2 together to
   the end. They were signed off in two runs, so-r12 and so-r14, and one
   after the other they take about four hours.
-- Release 1.3's run with the release bars (so-c2-rel) is in
-  [runs/signoff_5.rst](runs/signoff_5.rst).
 - Release 1.3's clock insertion delay is 22 ps (SS) and 12 ps (FF) later
   than release 1.1's, though the die is smaller. Its tree is deeper, and
   the cause was not traced further. The plan's place for the ring node, at
