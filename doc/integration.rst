@@ -793,7 +793,10 @@ Known limits and estimates
   signal wires. Windows over the SRAM macros, which hold few signal wires,
   are therefore seldom drawn. Further runs of the drc check with other draws
   judged more windows, and the record *sign-off 3: closure and release 1.0*
-  gives the draws, the number of windows judged and the result. The 15 rules
+  gives the draws, the number of windows judged and the result. Release
+  1.2's layout had 14 draws, which judged at least 645 windows with no
+  finding (*sign-off 5: release 1.3 and the grade's DRC windows*), and
+  release 1.3's one draw of 190 of its 946 windows. The 15 rules
   that stock blocks also break are counted but not judged (108,146 markers in
   ``so-full3``).
 * Margins are small. ``so-full3`` met setup at SS by 16.8 ps and hold at FF

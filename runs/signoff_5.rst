@@ -33,7 +33,7 @@ Runs
     clean build gave the same three final DEF digests as ``so-c1``. It took
     56 minutes, beside two or three drc draws on release 1.2.
 
-``drc-g-s1`` to ``drc-g-sN``
+``drc-g-s1`` to ``drc-g-s13``
     ``signoff run signoff/ddm_demux_1600.toml --only drc --seed N`` with its
     own ``--out`` and three jobs, on the GDS of release 1.2 as ``so-r12``
     built it (final DEF digest 6326e7b4785b589b8a53fdd96a24c35c).
@@ -104,7 +104,34 @@ the die's 1,128 windows each. Further draws of the drc check ran on the same
 GDS with other seeds, and ``scripts/drc_windows.py`` counted the distinct
 windows (a lower bound, since a nearly empty clip cannot be placed):
 
-The draws were still running when this record was written.
+=========  ====  ===================  ===========  =====================
+run        seed  windows placed (of   new windows  distinct windows so far
+                 226 clips)                        (of 1,128)
+=========  ====  ===================  ===========  =====================
+so-r12     0     223                  223          223
+drc-g-s1   1     222                  114          337
+drc-g-s2   2     221                  69           406
+drc-g-s3   3     223                  55           461
+drc-g-s4   4     223                  35           496
+drc-g-s5   5     224                  15           511
+drc-g-s6   6     222                  27           538
+drc-g-s7   7     225                  33           571
+drc-g-s8   8     222                  11           582
+drc-g-s9   9     222                  19           601
+drc-g-s10  10    224                  10           611
+drc-g-s11  11    224                  9            620
+drc-g-s12  12    221                  9            629
+drc-g-s13  13    224                  16           645
+=========  ====  ===================  ===========  =====================
+
+Every draw passed the drc check, with 0 markers in the rules that stock
+blocks do not break. The 14 draws judged at least 645 distinct windows,
+57% of the die, against the 622 (55%) that twelve draws reached on
+release 1.0. Of the 483 windows that no draw judged, 319 lie at least half
+over the SRAM macros (432 windows of the die do), against 113 of the 645
+that were judged. Each draw took 42 to 50 minutes with three jobs. The
+windows that were never judged carry no finding; they are unjudged, not
+clean.
 
 What was not run
 ----------------

@@ -81,7 +81,7 @@ from so-c1 (commit f6a291c).
 | slew, SS | <= 320 ps | 298 ps | so-r12 |
 | static IR drop per rail, bump array, SRAMs at 6.4 mW | <= 3% | 1.86% VDD, 1.89% VSS (estimate) | so-r12 |
 | SLVT share of cells | <= 25% | 23.9% | so-r12, `make g1600-slvt-share` |
-| DRC, router and deck | 0 | 0 and 0 (deck: 226 of 1,128 windows, one draw) | so-r12 |
+| DRC, router and deck | 0 | 0 and 0 (deck: 645 of 1,128 windows judged in 14 draws) | so-r12, drc-g-s1 to drc-g-s13 |
 | signals on M1 to M7, power on M8 and M9 | | M2 to M7, M8 and M9 | so-r12 |
 | scan chains | 20, <= 1,500 flops | 543 and 1,276 to 1,277 | so-r12, `make g1600-scan-shift` |
 | candidate interval, one engine | <= 288 cycles | 288 cycles (180 ns) | so-r12 bench at 0.625 ns |
@@ -167,10 +167,11 @@ in so-c1 ([runs/signoff_5.rst](runs/signoff_5.rst)).
   buffers against 834), and two trials of the tree builder's clustering did
   not bring it back.
 - DRC is judged on sampled windows, 226 of the die's 1,128 in each run.
-  Twelve draws on release 1.0 judged at least 622 windows (55%) with no
-  finding, and most of those never judged lie over the SRAM macros. The
-  draws of seeds 0 and 1 judged every window that the ECO touches. The
-  grade's layout was judged only by the draw of its own sign-off runs.
+  Twelve draws on release 1.0 judged at least 622 windows (55%) and 14
+  draws on release 1.2 at least 645 (57%), with no finding, and most of
+  those never judged lie over the SRAM macros. The draws of seeds 0 and 1
+  judged every window that the ECO touches. Release 1.3 was judged by the
+  draw of its own sign-off runs (190 of 946 windows).
 - The release 1.0 testbench fails every run in the four-state simulator
   (`make bench`), because it drives the resets from 1 ns and the RTL's
   assertions see them unknown at the first clock edge. That bench is
