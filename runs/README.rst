@@ -64,6 +64,7 @@ so-c1, stopped     sign-off, stopped   n/a     n/a      n/a    n/a       n/a   n
 so-c1              sign-off, whole     23.6    0.0      7.8    n/a       0     63,912  96,246   signoff_5.rst
 so-c2-rel          sign-off, release   23.6    0.0      7.8    n/a       0     63,912  96,246   signoff_5.rst
 drc-g-s1 to s13    sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_5.rst
+ci-c1              CI, route           n/a     n/a      n/a    0         0     n/a     n/a      signoff_5.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and

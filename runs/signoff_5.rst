@@ -133,6 +133,19 @@ that were judged. Each draw took 42 to 50 minutes with three jobs. The
 windows that were never judged carry no finding; they are unjudged, not
 clean.
 
+CI
+--
+
+``.ci/run`` ran in a fresh clone of 33fc1fd with an empty build folder, an
+empty ``HOME`` and ``CI=true`` (twelve threads), with nothing else running
+on the machine (``ci-c1``). It ended with 33 passed and 0 failed in
+1,385 s (23 minutes). The function checks of sign-off took 445 s, release
+1.0's flow and the ECO 306 s, the grade's and the derivative's flows side
+by side 315 s, and the checks on the four layouts side by side 618 s. The
+clean builds gave the final DEF digests of ``route-6``, ``eco1-1``,
+``g1600-a3`` and ``compact-a1`` (6326e7b4785b589b8a53fdd96a24c35c for the
+grade), so releases 1.0 to 1.2 rebuild bit for bit beside the derivative.
+
 What was not run
 ----------------
 

@@ -230,7 +230,8 @@ them.
 
 Release 1.0 is built by `make gds`, release 1.1 by `make eco1` (which builds
 release 1.0 first), release 1.2 by `make g1600` and release 1.3 by
-`make compact`. `make` builds all four. CI (`.ci/run`) leaves out the
+`make compact`. `make` builds all four. CI took 23 minutes on an otherwise
+idle machine (ci-c1, [runs/signoff_5.rst](runs/signoff_5.rst)). CI (`.ci/run`) leaves out the
 whole sign-off of the routed layouts, the scan shift, the hand-off views,
 the insertion delay and the wrap run, which `make signoff` covers.
 
