@@ -869,7 +869,7 @@ estimate of the release's drop (2.69%, Drop budget) comes to about 2.96%,
 with 0.3 mV of the 21 mV left, and sign-off's measure of release 1.1
 (1.88%) to about 2.1%. The scaled estimate was not recomputed on the new
 grid. Sign-off measured 2.49% on VDD (17.5 mV) and 2.47% on VSS on
-``compact-a1``, with the worst point at a clock leaf buffer in the middle
+``compact-a1`` in ``so-c0`` and ``so-c1``, with the worst point at a clock leaf buffer in the middle
 channel (294.2, 99.6 um), where the gather band keeps the M6 straps sparse.
 That leaves 3.5 mV of the limit. The figures rest on the SRAM's typical
 view and are estimates.
@@ -881,7 +881,7 @@ The tree is built by the release's script. The plan expected a smaller
 insertion delay on the smaller die, but it came out larger: the mean
 ``core_clk`` arrival at the registers is 305.2 ps late at SS and 172.1 ps
 early at FF, against 283.1 ps and 160.3 ps in release 1.1, 22.1 and 11.8 ps
-later (``make compact-insertion`` and the release's own measure, on the
+later (``make compact-insertion`` in the own checks of ``so-c1``, and the release's own measure, on the
 routed layouts with the flow's extraction). The builder made the tree
 deeper, with levels up to 10 in its buffer names against 8 in release 1.1
 and 886 leaf buffers against 846, which accounts for the later arrival at
