@@ -149,9 +149,10 @@ in so-c1 ([runs/signoff_5.rst](runs/signoff_5.rst)).
 
 ## What is open
 
-- No single `make signoff` run has judged releases 1.1 and 1.2 together to
-  the end. They were signed off in two runs, so-r12 and so-r14, and one
-  after the other they take about four hours.
+- No single `make signoff` run has judged releases 1.1, 1.2 and 1.3
+  together to the end. Each was signed off by a clean run of its own
+  configuration (so-r14, so-r12 and so-c1), as the sign-off rule above
+  allows. One after the other the three take about five hours.
 - Release 1.3's clock insertion delay is 22 ps (SS) and 12 ps (FF) later
   than release 1.1's, though the die is smaller. Its tree is deeper, and
   the cause was not traced further. The plan's place for the ring node, at
