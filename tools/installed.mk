@@ -1,5 +1,4 @@
 # INSTALLED TOOLS
-# CI checks the four at install, before any step needs one.
 TEAM_TOOLS = gatesyn laypnr poppy eqcheck
 
 .PHONY: tools-installed

@@ -1,6 +1,6 @@
 # SIMULATOR
-# Poppy runs the four-state simulations. Kit cells in the RTL or a netlist come
-# from the platform's cell models, read as a library so that only used cells load.
+# Kit cells in the RTL or a netlist come from the platform's cell models, read as a
+# library so that only used cells load.
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
