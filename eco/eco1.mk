@@ -1,6 +1,4 @@
 # ECO 1: SATURATING LOSS COUNTERS
-# Release 1.0 stays as it is. The ECO's patches go onto a copy of the frozen sources, the copy is
-# synthesized to find and prove the change, and the ECO stage edits the routed release 1.0 database.
 ECO1 = $(BUILD)/eco1
 ECO1_SRC = $(ECO1)/src
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))

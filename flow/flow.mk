@@ -1,6 +1,4 @@
 # LAYOUT FLOW
-# Each stage saves its database, a DEF and a netlist under FLOW_RESULTS, and make restarts from the first
-# stage whose inputs changed. SYNTH_RUN and PNR_RUN come from the includes in tools/.
 FLOW_DIR ?= build/flow
 FLOW_STAGES = synth floorplan place cts route
 FLOW_FINAL = gds

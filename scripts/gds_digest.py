@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
-"""Prints an MD5 digest of each GDS file over all its records except the time stamps.
-
-The library and structure headers (BGNLIB, BGNSTR) hold the time of writing, so two streams of
-one layout differ in their bytes. Leaving those two record types out, equal layouts give equal
-digests. Exits with 1 when the files given do not all have the same digest.
-"""
+"""Prints an MD5 digest of each GDS file without the time stamps of its library and structure headers, so
+that equal layouts give equal digests. Exits with 1 when the files given do not all have the same digest."""
 
 import hashlib
 import sys

@@ -1,7 +1,4 @@
 # COMPACT DERIVATIVE
-# The function of release 1.1, from the same patched copy, synthesized and laid out afresh at 1.5 GHz in a
-# 2:1 die of at most 90,000 um2. Its files stand apart, so that releases 1.0 to 1.2 rebuild from exactly what
-# they read.
 COMPACT = $(BUILD)/compact
 COMPACT_DESIGN = $(ECO1_DESIGN)
 COMPACT_FUNC_SDC = $(FUNC_SDC)

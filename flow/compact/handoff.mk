@@ -1,7 +1,4 @@
 # HAND-OFF VIEWS OF THE COMPACT DERIVATIVE
-# The release's hand-off rules write the views in an inner make on a working folder, whose final database
-# and GDS are links to the derivative's. The views are then copied under the derivative's own names. Cell, module and
-# port names stay ddm_demux.
 COMPACT_VIEWS = $(COMPACT)/views
 COMPACT_HANDOFF = $(COMPACT)/handoff
 COMPACT_READBACK = $(COMPACT)/readback

@@ -1,5 +1,3 @@
-# The release's stage scripts read the release's settings through load.tcl. Each time they are read, the
-# compact derivative's settings are read after them, so that a stage script serves both layouts unchanged.
 set release_settings [file normalize [file join [file dirname [file normalize [info script]]] .. settings.tcl]]
 set compact_settings [file normalize [file join [file dirname [file normalize [info script]]] settings.tcl]]
 

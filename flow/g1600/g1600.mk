@@ -1,6 +1,4 @@
 # SPEED GRADE 1600
-# The function of release 1.1, from the same patched copy, synthesized and laid out afresh for a 625 ps
-# core clock. Its files stand apart, so that releases 1.0 and 1.1 rebuild from exactly what they read.
 G1600 = $(BUILD)/g1600
 G1600_PERIOD_NS = 0.625
 G1600_FUNC_SDC = flow/constraints/func_1600.sdc

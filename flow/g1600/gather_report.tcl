@@ -1,7 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] .. scripts load.tcl]
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
-# One corner a session: setup of the gather at SS, hold from the read-combine selects at FF.
 set stage $::env(REPORT_STAGE)
 set corner $::env(REPORT_CORNER)
 set ::clock_tree_built 1

@@ -1,7 +1,4 @@
 # HAND-OFF VIEWS OF THE 1600 GRADE
-# The release's hand-off rules write the views in an inner make on a working folder, whose final database
-# and GDS are links to the grade's. The views are then copied under the grade's own names. Cell, module and
-# port names stay ddm_demux.
 G1600_VIEWS = $(G1600)/views
 G1600_HANDOFF = $(G1600)/handoff
 G1600_READBACK = $(G1600)/readback

@@ -1,6 +1,4 @@
 # CLOCK INSERTION DELAY
-# The grade must drop into release 1.1's place in the chip, so the mean core_clk arrival at its
-# registers, late at SS and early at FF, must stay within G1600_INSERTION_LIMIT ps of release 1.1's.
 G1600_INSERTION = $(G1600)/insertion
 G1600_INSERTION_LIMIT = 10
 G1600_INSERTION_BAD = $(G1600_INSERTION)/bad

@@ -1,6 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-# One corner and mode a session, on the wires extracted from the database, as sign-off times them.
 set corner $::env(TIMING_CORNER)
 set mode $::env(TIMING_MODE)
 set stage $::env(TIMING_STAGE)

@@ -1,8 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] .. settings.tcl]
 
-# A fresh session with the technology LEF and the block's abstract alone. Every pin shape must keep the
-# layer's widest spacing to the obstructions of its layer. A signal pin must touch the block's edge, where
-# the top's wires reach it on the pin's layer, and a supply pin must lie on M9 with nothing above it.
 read_lef $tech_lef
 read_lef $::env(READBACK_LEF)
 

@@ -1,6 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] .. settings.tcl]
 
-# A fresh session with the hand-off views alone: netlist, SPEF and the mode's hand-off SDC at one corner.
 set corner $::env(READBACK_CORNER)
 set views $::env(READBACK_DIR)
 set mode $::env(READBACK_MODE)

@@ -1,6 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-# A stage after the clock tree, with its wires extracted once it is routed.
 set stage $::env(REPORT_STAGE)
 set ::clock_tree_built 1
 load_stage $stage {SS FF}

@@ -1,10 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 # SHIFT MODE
-# The earlier stages repair under the functional constraints, where the scan inputs are held and the reset
-# pins have no hold check. In shift mode the first flop of each chain takes its scan input, and the reset
-# synchronizers their pin, with hold and removal checks against the tree. Both missed by up to 40 ps on
-# the routed design, so they are repaired here on extracted wires.
 set ::clock_tree_built 1
 set sdc_file $::env(FLOW_SHIFT_SDC)
 load_stage 6_1_route {SS FF}

@@ -1,6 +1,4 @@
 # SLVT BUDGET
-# Repair may pick SLVT cells anywhere. Where they pass the share that the flow allows, those with the most
-# setup slack go back to their LVT twins, which have the same footprint and pins.
 proc keep_slvt_budget {share} {
     set logic {}
     set slvt {}
