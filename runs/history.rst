@@ -187,3 +187,53 @@ These are open, or are known limits that sign-off does not close:
 
 The design is one flat level, so flat timing across a hierarchy and the
 sharing of the drop limit between levels do not apply.
+
+Open at release 1.3
+-------------------
+
+The README keeps a short list of what is open for releases 1.1 to 1.3.
+These are the items as they stood when release 1.3 was signed off, with
+their figures and runs:
+
+* No single ``make signoff`` run has judged releases 1.1, 1.2 and 1.3
+  together to the end. Each was signed off by a clean run of its own
+  configuration (``so-r14``, ``so-r12`` and ``so-c1``), as the sign-off
+  rule allows. One after the other the three take about five hours.
+* Release 1.3's clock insertion delay is 22 ps (SS) and 12 ps (FF) later
+  than release 1.1's, though the die is smaller. Its tree is deeper, and
+  the cause was not traced further. The plan's place for the ring node, at
+  the top of the centre column, was tried and left (``compact-a2``), since
+  it widened the clock spread at the port registers to 40 ps.
+* Release 1.3's static drop, 2.49%, leaves 3.5 mV of the 3% limit, and our
+  own scaled estimate (2.96%) leaves 0.3 mV. The estimate was not
+  recomputed on the new grid.
+* The grade's margins are thin. The flow's timer gives +2.1 ps of setup on
+  the routed layout, and the grade's insertion delay is 7.7 ps later than
+  release 1.1's at SS against the 10 ps that the drop-in allows.
+* The grade's clock tree is one level deeper than release 1.1's (927 leaf
+  buffers against 834), and two trials of the tree builder's clustering did
+  not bring it back.
+* DRC is judged on sampled windows, 226 of the die's 1,128 in each run.
+  Twelve draws on release 1.0 judged at least 622 windows (55%) and 14
+  draws on release 1.2 at least 645 (57%), with no finding, and most of
+  those never judged lie over the SRAM macros. The draws of seeds 0 and 1
+  judged every window that the ECO touches. Release 1.3 was judged by the
+  draw of its own sign-off runs (190 of 946 windows).
+* The release 1.0 testbench fails every run in the four-state simulator
+  (``make bench``), because it drives the resets from 1 ns and the RTL's
+  assertions see them unknown at the first clock edge. That bench is
+  frozen. The release 1.1 patch drives the resets from 0.1 ns, and the
+  default build runs the patched bench (``tb/README.rst``).
+* Figures that rest on the SRAM's typical-only model (its timing, its power
+  and the drop) are estimates. Current density in the grid is not judged.
+* Scan is checked for shift only. There are no capture-mode constraints, no
+  test patterns and no fault coverage figure.
+* The sign-off's own RTL proof leaves some compare points to random cycles.
+  The project's equivalence proof of each final netlist proves every point.
+* No drawn mutant of sign-off's mutants check lies in the saturation
+  compares, and two hand-made mutants stand in (``make eco1-bench-bad``).
+  The wrap run checks its packets against their own fields and each other,
+  not against the model.
+* The hand-off timing models leave out exceptions with ``-through`` or
+  ``-to`` (slightly pessimistic), and the hand-off SDC is more pessimistic
+  than the sign-off SDC at hold on the outputs (``doc/integration.rst``).
