@@ -19,6 +19,8 @@ include flow/g1600/handoff.mk
 include flow/g1600/insertion.mk
 include flow/compact/compact.mk
 include flow/compact/handoff.mk
+include flow/spares/spares.mk
+include flow/spares/handoff.mk
 
 # FLOW RESULTS
 # The flow include may set any of these first.
@@ -49,7 +51,7 @@ SIM_SOURCES = $(MACRO_MODELS) $(RTL_FILES)
 # the RTL's assertions see them unknown at the first clock edge. Its testbench is frozen, so the default
 # build runs the release 1.1 bench, whose patch drives them from the start.
 all: model-test eco1-model-test eco1-bench xprop eco1-xprop $(FLOW_FINAL) equiv eco1 eco1-equiv g1600-bench g1600 \
-	g1600-equiv compact compact-equiv
+	g1600-equiv compact compact-equiv spares spares-equiv
 
 # MODEL
 # Exit 5 means that no test was collected, which fails like any other.
@@ -229,17 +231,19 @@ signoff/bumps.toml: scripts/bump_sources.py
 # SIGN-OFF
 # From a clean build, each configuration's layouts are rebuilt, then its whole sign-off run and its own
 # checks judge it. Only SIGNOFF PASS on a configuration, with every own check of its layout passing, signs
-# that design off. SIGNOFF_CONFIGS=ddm_demux_compact signs off the compact derivative alone, and
+# that design off. SIGNOFF_CONFIGS=ddm_demux_spares signs off the spare-cell base alone, and
 # SIGNOFF_CONFIGS=ddm_demux release 1.0.
-SIGNOFF_CONFIGS ?= $(TOP)_eco1 $(TOP)_1600 $(TOP)_compact
+SIGNOFF_CONFIGS ?= $(TOP)_eco1 $(TOP)_1600 $(TOP)_compact $(TOP)_spares
 SIGNOFF_CHECKS_$(TOP) = own-checks
 SIGNOFF_CHECKS_$(TOP)_eco1 = eco1-own-checks
 SIGNOFF_CHECKS_$(TOP)_1600 = g1600-own-checks
 SIGNOFF_CHECKS_$(TOP)_compact = compact-own-checks
+SIGNOFF_CHECKS_$(TOP)_spares = spares-own-checks
 SIGNOFF_LAYOUTS_$(TOP) = $(FLOW_FINAL)
 SIGNOFF_LAYOUTS_$(TOP)_eco1 = eco1
 SIGNOFF_LAYOUTS_$(TOP)_1600 = g1600
 SIGNOFF_LAYOUTS_$(TOP)_compact = eco1 compact
+SIGNOFF_LAYOUTS_$(TOP)_spares = eco1 compact spares
 
 # Two sign-off runs side by side overran the machine's 47 GB while both checked their routing, and one
 # was killed, so the runs take turns.
@@ -254,6 +258,7 @@ signoff:
 		$(TOP)_eco1) checks="$(SIGNOFF_CHECKS_$(TOP)_eco1)" ;; \
 		$(TOP)_1600) checks="$(SIGNOFF_CHECKS_$(TOP)_1600)" ;; \
 		$(TOP)_compact) checks="$(SIGNOFF_CHECKS_$(TOP)_compact)" ;; \
+		$(TOP)_spares) checks="$(SIGNOFF_CHECKS_$(TOP)_spares)" ;; \
 		*) checks="" ;; \
 		esac; \
 		if [ -z "$$checks" ]; then \
@@ -285,8 +290,8 @@ ci:
 
 clean:
 	rm -rf $(FLOW_DIR) $(BUILD)/bench $(BUILD)/xprop $(BUILD)/lint $(BUILD)/gate $(BUILD)/equiv $(BUILD)/equiv-netlist \
-		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco1 $(BUILD)/signoff/$(TOP)_1600 $(BUILD)/signoff/$(TOP)_compact \
-		$(BUILD)/signoff.log $(BUILD)/signoff-*.log $(BUILD)/own-checks-*.log $(ECO1) $(G1600) $(COMPACT)
+		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco1 $(BUILD)/signoff/$(TOP)_1600 $(BUILD)/signoff/$(TOP)_compact $(BUILD)/signoff/$(TOP)_spares \
+		$(BUILD)/signoff.log $(BUILD)/signoff-*.log $(BUILD)/own-checks-*.log $(ECO1) $(G1600) $(COMPACT) $(SPARES)
 
 print-%:
 	@echo '$($*)'
