@@ -8,12 +8,11 @@ set spares [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] { $i
 if {!$spares} { error "picture: no spare cell in $::env(PICTURE_DEF)" }
 puts "picture: $spares spare cells"
 
-# The spare clusters are highlighted over the routed layout. Power and fill are left out, and the signal
-# wires are dimmed so that the clusters show at the picture's scale.
+# The spare clusters are highlighted among the placed cells. Wires and fill are left out, or the clusters
+# would not show at the picture's scale.
 set view [list \
     "gui::fit" \
-    "gui::set_display_controls {Nets/Power} visible false" \
-    "gui::set_display_controls {Nets/Ground} visible false" \
+    "gui::set_display_controls {Nets/*} visible false" \
     "gui::set_display_controls {Instances/Physical/*} visible false" \
     "gui::set_display_controls {Heat Maps/Placement Density} visible false" \
     "select -type Inst -name spare_* -highlight 3" \

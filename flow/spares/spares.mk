@@ -196,7 +196,7 @@ spares-scan-shift: $(SPARES_NETLIST)
 	@$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_STAGE=spares SCAN_SHIFT_NETLIST=$(SPARES_NETLIST)
 
 SPARES_OWN_CHECKS = spares-xprop spares-check-floorplan spares-slvt-share spares-scan-shift spares-equiv \
-	spares-handoff-readback spares-insertion spares-check
+	spares-handoff-readback spares-insertion spares-check spares-drop
 
 spares-own-checks:
 	@failed=""; \
@@ -217,7 +217,7 @@ spares-pin-table: $(SPARES_FINAL_DEF) scripts/pin_table.py doc/compact_pins.rst
 
 spares-picture: $(SPARES_FINAL_DEF) flow/spares/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SPARES_FINAL_DEF) PICTURE_PNG=$(abspath runs/spares_1.png) \
-		PICTURE_RESOLUTION=0.6 $(OPENROAD) -no_splash -exit flow/spares/picture.tcl > $(SPARES_LOGS)/picture.log 2>&1
+		PICTURE_RESOLUTION=0.5 $(OPENROAD) -no_splash -exit flow/spares/picture.tcl > $(SPARES_LOGS)/picture.log 2>&1
 
 # OWN DROP ESTIMATE
 # Static drop of a final layout by the router's grid analysis, fed at the bump array's points. The cells
@@ -323,3 +323,10 @@ $(TREE_LEVELS_LAYOUTS:%=tree-levels-%): tree-levels-%: flow/scripts/tree_levels.
 	done; \
 	test $$status -eq 0 || exit 1; \
 	cat $(TREE_LEVELS)/$*-SS.txt $(TREE_LEVELS)/$*-FF.txt
+
+# SPARE INVENTORY
+# The report's tables, from the final layout, for the integration notes.
+.PHONY: spares-inventory
+
+spares-inventory: spares-report
+	cp $(SPARES_REPORT_DIR)/spare_report.rst doc/spares_inventory.rst
