@@ -1,8 +1,8 @@
 # SPARE FLOPS ON THE TREE
 # The base must keep release 1.3's clock arrivals. With the spare flops among its sinks the tree builder
 # clustered the south band differently and clocked the port registers 32 ps earlier at SS, so the spare
-# flops come off their clocks while the tree is built, which then has release 1.3's sinks. Each is hung
-# afterwards on the nearest ungated leaf net of its own clock.
+# flops come off their clocks while the tree is built, which then has release 1.3's sinks, and are hung on
+# the tree afterwards.
 proc spare_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -40,46 +40,81 @@ proc tree_source {net} {
     return ""
 }
 
+# Hung straight on the nearest leaf of a register, a spare flop far from any ungated register put up to
+# 69 um of wire on that leaf, and the clock pins there reached 79 ps of slew at TT. Each cluster's flops of
+# one clock therefore get a buffer of their own beside them, fed from the nearest pin of an ungated leaf
+# net of that clock, and where that pin lies farther than spares_feed_reach, through a second buffer
+# beside the pin, so that the leaf takes one input and no long wire. Fed from the trunk, the buffers
+# loaded it and moved every register 9 ps later.
+proc spare_clock_buffer {master name x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block [regsub {^clkbuf_} $name clknet_]]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    return $output
+}
+
 proc attach_spare_flops {args} {
     set block [ord::get_db_block]
-    set leaves {}
+    set dbu [$block getDbUnitsPerMicron]
+    set taps {}
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::cts_buffers} continue
-        set sinks {}
+        set registers 0
         foreach iterm [$net getITerms] {
-            if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
-            if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
-            lassign [$iterm getAvgXY] found x y
-            if {$found} { lappend sinks [list $x $y] }
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+                && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr registers }
         }
-        if {![llength $sinks]} continue
+        if {!$registers} continue
         set clock [tree_source $net]
         if {$clock eq ""} continue
-        foreach sink $sinks { dict lappend leaves $clock [list $net {*}$sink] }
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} { dict lappend taps $clock [list $net $x $y] }
+        }
     }
 
-    # Each spare flop joins the leaf net of the nearest register of its own clock.
-    set farthest {}
+    set groups {}
     dict for {name clock} $::spare_clocks {
-        set inst [$block findInst $name]
-        if {![dict exists $leaves $clock]} { error "spares: no ungated leaf net of $clock" }
-        lassign [$inst getLocation] x y
+        regexp {^spare_([^_]+)_} $name -> cluster
+        dict lappend groups "$cluster $clock" [$block findInst $name]
+    }
+
+    set master [[ord::get_db] findMaster $::spares_clock_buffer]
+    set farthest {}
+    dict for {group flops} $groups {
+        lassign $group cluster clock
+        if {![dict exists $taps $clock]} { error "spares: no ungated net of $clock" }
+        set x [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex [$flop getLocation] 0 }]] / [llength $flops]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex [$flop getLocation] 1 }]] / [llength $flops]}]
         set best ""
-        foreach sink [dict get $leaves $clock] {
-            lassign $sink net u v
+        foreach tap [dict get $taps $clock] {
+            lassign $tap net u v
             set distance [expr {abs($u - $x) + abs($v - $y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $net
                 set best_distance $distance
+                set best_x $u
+                set best_y $v
             }
         }
-        [$inst findITerm CLK] connect $best
-        set distance [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
+        set distance [expr {$best_distance / double($dbu)}]
+        set feed $best
+        if {$distance > $::spares_feed_reach} {
+            set feed [spare_clock_buffer $master clkbuf_spare_${cluster}_${clock}_feed $best_x $best_y $best]
+        }
+        set leaf [spare_clock_buffer $master clkbuf_spare_${cluster}_$clock $x $y $feed]
+        foreach flop $flops { [$flop findITerm CLK] connect $leaf }
         if {![dict exists $farthest $clock] || [dict get $farthest $clock] < $distance} { dict set farthest $clock $distance }
     }
+    global_connect
     dict for {clock distance} $farthest {
-        puts [format "spares: %s spare flops on its ungated leaf nets, the farthest %.1f um from a register of the net" \
+        puts [format "spares: %s spare flops behind a buffer in each cluster, fed at most %.1f um from a pin of a leaf net" \
             $clock $distance]
     }
 }

@@ -21,3 +21,5 @@ set spare_search_rows 40            ;# rows above and below a cluster's point se
 
 # CLOCK TREE
 set spares_port_clock_buffer BUFx4_ASAP7_75t_SL  ;# the port registers' extra stage
+set spares_clock_buffer BUFx4_ASAP7_75t_SL       ;# each cluster's spare flops of one clock
+set spares_feed_reach 10.0                       ;# um of wire that a leaf net may take to a spare buffer
