@@ -23,3 +23,8 @@ set spare_search_rows 40            ;# rows above and below a cluster's point se
 set spares_port_clock_buffer BUFx4_ASAP7_75t_SL  ;# the port registers' extra stage
 set spares_clock_buffer BUFx4_ASAP7_75t_SL       ;# each cluster's spare flops of one clock
 set spares_feed_reach 10.0                       ;# um of wire that a leaf net may take to a spare buffer
+
+# ROUTED ECO
+# Sign-off read setup 2.6 ps below the flow's own extraction on spares-a4 (+0.1 against +2.7 ps), so the
+# ECO stage repairs every path under 6 ps here.
+set eco_setup_margin 6              ;# ps, on the flow's own extraction
