@@ -345,3 +345,75 @@ eases a requirement of the released designs.
        restated on the core.
      - the outline derivation in the physical design note (Compact
        derivative, Outline), from the patched copy's synthesis
+
+Review of the spare-cell base
+-----------------------------
+
+The plan for the spare-cell base (release 1.4) was reviewed against the
+requirements and the whole plan, with its section on the base under review.
+One serious and three moderate faults held. Each is fixed in the base's
+plan, and none eases a requirement of the released designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The chip's tree is balanced to release 1.3's mean ``core_clk``
+       arrival (305.2 ps at SS, 172.1 ps at FF). A fresh layout moves it
+       (release 1.2 by +7.7 ps, release 1.3 by +22.1 ps), and the port
+       budgets count from the block's own mean, so a base 8 ps later at SS
+       passes its own sign-off while the fabric keeps only 322 of its
+       330 ps on the results, and 8 ps earlier at FF takes 8 ps of the
+       chip's hold margin.
+     - serious
+     - The base drops into release 1.3's place. Its mean arrival at every
+       register and at the port registers stays within 10 ps of release
+       1.3's at SS and FF. The deeper tree of release 1.3 is traced, and
+       the base keeps release 1.3's arrival rather than release 1.1's.
+     - ``make spares-insertion`` in the base's own checks, seen to fail on
+       release 1.1's layout (``make spares-insertion-bad``); the arrivals
+       table of the integration notes; the record *Clock tree depth of
+       release 1.3*
+   * - S2
+     - The bands (12.5 and 12.9 um), the middle channel (11.8 um inside
+       the halos) and each bank's 14 um channel are narrower than a 20 um
+       grid. A grid from the core's corner leaves the north band, the
+       middle channel and bank 0's channel without a cluster, and a cell
+       of bank 0's energy unit at (41, 155) um lies over 42 um from one.
+     - moderate
+     - Clusters run in rows of about 20 um along each band, the middle
+       channel and each bank channel, with a grid of about 20 um over the
+       centre column.
+     - the reach by region in the spare report and the spare check
+       (``make spares-check``, at most 25 um), which fails on release
+       1.3's layout (``make spares-check-bad``, in CI)
+   * - S3
+     - The ring node spreads among the FFT, the spectrum buffer, the
+       engine and bank 4's energy unit. One clock a cluster leaves a core
+       fix there without a ``core_clk`` flop or the ring without a
+       ``ring_clk`` one, and "the nearest chain" would put a ``ring_clk``
+       flop on a core chain.
+     - moderate
+     - Every cluster has two ``core_clk`` flops, and a cluster within
+       25 um of a ring register adds a ``ring_clk`` flop. Each spare flop
+       joins a chain of its own clock.
+     - the scan shift through all 20 chains with the spare flops
+       (``make spares-scan-shift``); the chain clock items of the
+       floorplan and scan check and of the spare check
+   * - S4
+     - With every spare input on one tie cell, the TIELO drives 29 inputs
+       and the TIEHI none, and the stitch step removes a tie cell without
+       a load, so no cluster keeps a TIEHI for a fix that must force a
+       signal high.
+     - moderate
+     - The NAND, AOI and XNOR inputs take the cluster's TIEHI and the
+       rest its TIELO, 13 and 16 or 17 inputs.
+     - the count of each cell kind per cluster, ties included, in the
+       spare report of the final layout (``make spares-report``) and the
+       tie items of the spare check

@@ -775,6 +775,87 @@ less area from 10% fewer bumps. It leaves 3.5 mV of the limit, and the
 chip's drop from its bumps to the M9 straps adds to it. Power and drop are
 estimates, since they rest on the SRAM's typical view.
 
+Spare-cell base
+---------------
+
+Release 1.4 is the function of release 1.3 laid out again in release 1.3's
+die with 135 clusters of spare cells, so that a later fix needs new metal
+masks only. It drops into release 1.3's place in the cost-reduced chip.
+Its ports, pins, pin shapes, pin order and outline are release 1.3's, which
+sign-off's frozen check holds against release 1.3's final layout, and its
+pin table, generated from its final layout (``make spares-pin-table``),
+equals the table above. Its function, registers, modes, port budgets and
+loads are release 1.3's, and its mean ``core_clk`` arrivals are held to
+release 1.3's (below).
+
+==========================  ==================================================
+item                        release 1.4
+==========================  ==================================================
+die, pins, bumps            release 1.3's (Compact derivative)
+``core_clk``                666.7 ps, as release 1.3
+scan                        20 chains, 560 and 1,290 or 1,291 flops, the
+                            spare flops among them
+views                       ``ddm_demux_spares.*`` (``make spares-handoff``)
+sign-off                    ``ddm_demux_spares``
+==========================  ==================================================
+
+Spare inventory
+~~~~~~~~~~~~~~~
+
+Every cluster holds two NAND2x1, two NOR2x1, two INVx2, a BUFx2, an
+AOI22x1, an OAI22x1, an XNOR2x1, a NAND3x1, a NOR3x1, two SDFHx1 on
+``core_clk``, a TIEHIx1 and a TIELOx1, all LVT, and a cluster within 25 um
+of a ring register has a third SDFHx1 on ``ring_clk``. Every placed logic
+cell lies within 25 um (Manhattan) of a cluster's centre.
+
+* Names are ``spare_<cluster>_<kind>_<n>``, with clusters ``c000`` to
+  ``c134`` and kinds ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi22``,
+  ``oai22``, ``xnor2``, ``nand3``, ``nor3``, ``flop``, ``ringflop``,
+  ``tiehi`` and ``tielo``. A fix finds them by query, for example
+  ``get_cells spare_c076_*`` for one cluster or ``get_cells spare_*_xnor2_*``
+  for one kind, and the table below gives each cluster's place.
+* The inputs of the NAND, AOI and XNOR cells are on the cluster's TIEHI net
+  ``spare_<cluster>_high`` and the other inputs and the flops' D pins on its
+  TIELO net ``spare_<cluster>_low``. A fix moves an input from its tie to
+  the signal. Outputs are open.
+* The spare logic and tie cells are placed fixed and are ``dont_touch``.
+* The spare flops are live scan flops. Each has its scan enable from
+  ``scan_en``, its clock from an ungated leaf of its own clock's tree, and
+  its place in a chain of its own clock, ``ring_clk`` flops on chain 0. A
+  fix that takes one keeps the chain as it is.
+
+``make spares-report`` writes the inventory from the final layout, with
+every tie and its loads and every flop with its clock and chain, and
+``make spares-check`` holds it to the rules above. The tables below are
+generated from the final layout by ``make spares-inventory``.
+
+.. include:: spares_inventory.rst
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The chip's tree is balanced to release 1.3's arrivals, so the base's mean
+``core_clk`` arrival at every register and at the port registers stays
+within 10 ps of release 1.3's, late at SS and early at FF
+(``make spares-insertion``, on the routed layouts with the flow's
+extraction):
+
+=====================  ========  ====================  ====================
+registers              release   SS late (ps)          FF early (ps)
+=====================  ========  ====================  ====================
+all ``core_clk``       1.3       305.2                 172.1
+                       1.4       302.8 (-2.4)          170.7 (-1.4)
+port registers         1.3       319.4                 184.2
+                       1.4       325.2 (+5.8)          187.8 (+3.6)
+cube inputs            1.4       324.2                 188.7
+candidate inputs       1.4       322.9                 187.6
+result outputs         1.4       325.9                 187.4
+=====================  ========  ====================  ====================
+
+The port registers of release 1.4 lie within 7.1 ps of each other at SS
+and 10.1 ps at FF, and between 18.5 and 25.6 ps after the register mean at
+SS.
+
 Known limits and estimates
 --------------------------
 

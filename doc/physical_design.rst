@@ -867,8 +867,15 @@ The same power falls on 16% less area, fed from 50 bumps a rail instead of
 55, so each bump carries about 10% more current. Scaled that way, our own
 estimate of the release's drop (2.69%, Drop budget) comes to about 2.96%,
 with 0.3 mV of the 21 mV left, and sign-off's measure of release 1.1
-(1.88%) to about 2.1%. The scaled estimate was not recomputed on the new
-grid. Sign-off measured 2.49% on VDD (17.5 mV) and 2.47% on VSS on
+(1.88%) to about 2.1%. Recomputed on the new grid by our own script
+(``make compact-drop``, ``flow/scripts/drop_estimate.tcl``), the estimate is
+15.1 mV (2.16%) on VDD and 16.5 mV (2.36%) on VSS, with 5.9 and 4.5 mV
+left. The script runs the router's static grid analysis on the final
+layout with the 450 feed points of each rail, each SRAM at its view's power
+plus 6 mW, and the cells at the timer's power scaled to sign-off's cell
+power of 27.2 mW (191.7 mW less 164.5 mW of SRAM), the clock tree
+unscaled. Unlike the release's estimate it reads below sign-off, so
+sign-off's margin stays the design figure. Sign-off measured 2.49% on VDD (17.5 mV) and 2.47% on VSS on
 ``compact-a1`` in ``so-c0`` and ``so-c1``, with the worst point at a clock leaf buffer in the middle
 channel (294.2, 99.6 um), where the gather band keeps the M6 straps sparse.
 That leaves 3.5 mV of the limit. The figures rest on the SRAM's typical
@@ -918,6 +925,157 @@ and 4 in the south band. In the routing stage the first pass overflowed on
 routed layout no layer carries more than 36% of its tracks in the south
 band or over the south half of banks 6 and 7 (``make compact-layer-use``).
 The router was given no guide for the result or the write bus.
+
+Spare-cell base
+---------------
+
+Release 1.4 is the function of release 1.3 laid out again in release 1.3's
+die with clusters of spare cells, so that a fix found later needs new metal
+masks only, with every cell in its place. It replaces release 1.3 in the
+cost-reduced chip, so its pins are release 1.3's to the shape and its clock
+arrivals are held to release 1.3's (the integration notes, Spare-cell
+base). ``make spares`` builds it in ``build/spares``, and sign-off judges
+it as ``ddm_demux_spares`` (``signoff/ddm_demux_spares.toml``). Its layout
+is ``spares-a4``, and the record *Spare-cell base: layout with spare
+clusters* gives the attempts.
+
+Flow
+~~~~
+
+* The base starts from release 1.3's global placement, since its netlist,
+  die, macros, pins and grid are release 1.3's.
+* The spare step (``flow/spares/spares.tcl``) places the clusters as fixed
+  cells, legalized into the rows, before the scan stitch, so that detailed
+  placement, the tree and the router see them.
+* The release's stitch, detailed placement, routing and repair stages and
+  release 1.3's ECO and fill stages follow through
+  ``flow/spares/stage.tcl``, which reads release 1.3's settings and then
+  the base's (``flow/spares/settings.tcl``) after the release's.
+* The tree stage is the release's with two additions
+  (``flow/spares/cts.tcl``), described under Clock tree below.
+* The ECO stage on the routed database repairs every path under 6 ps by
+  the flow's timer (``eco_setup_margin``), where release 1.3's repairs
+  under 2 ps, since sign-off read setup 2.6 ps below the flow's timer on
+  ``spares-a4``.
+
+Cluster mix
+~~~~~~~~~~~
+
+A cluster holds the cells that a small logic fix most often needs, so that
+one fix finds every kind within a short wire. They are LVT, which the SLVT
+cap leaves free and which is fast enough for a fix on a 666.7 ps path.
+
+====================  ======  ==================================
+cell                  count   use
+====================  ======  ==================================
+NAND2x1, NOR2x1       2 each  terms of an enable or a select
+INVx2                 2       polarity
+BUFx2                 1       a long wire
+AOI22x1, OAI22x1      1 each  a two-way select, a mask
+XNOR2x1               1       a compare bit, a polarity change
+NAND3x1, NOR3x1       1 each  a decode
+SDFHx1 on core_clk    2       a state bit, a delay stage
+SDFHx1 on ring_clk    0 or 1  a configuration or status bit
+TIEHIx1, TIELOx1      1 each  the cluster's ties
+====================  ======  ==================================
+
+The cells sit in two adjacent rows, about 4 um long, with each tie cell in
+the middle of the cells that it holds. The inputs of the NAND, AOI and XNOR
+cells take the TIEHI (13 inputs) and the rest, flop D pins included, the
+TIELO (16, or 17 with a ``ring_clk`` flop), so both tie cells have loads
+and the stitch step keeps them. Outputs are left open. The spare logic and
+tie cells and their tie nets are ``dont_touch``, so repair keeps them, and
+their names are ``spare_<cluster>_<kind>_<n>`` (for example
+``spare_c076_nand2_1``).
+
+Strips and grid
+~~~~~~~~~~~~~~~
+
+The bands, the middle channel and the bank channels are narrower than any
+grid, so the clusters run in rows along them, with a grid over the centre
+column. The spare step finds each strip from the placed macros, inside the
+macros' halos, and divides it into equal steps of about 20 um
+(``spare_pitch``).
+
+=======================  ========  ===================  =====================
+strip                    clusters  step (um)            largest reach (um)
+=======================  ========  ===================  =====================
+north band               21        20.06                17.06
+south band               21        20.06                16.71
+middle channel           16        20.5 (8 a side)      17.09
+bank channels            4 each    21.0                 15.93 to 16.15
+centre column            45        18.6 x 20.2 (5 x 9)  19.41
+=======================  ========  ===================  =====================
+
+The reach is the largest distance, Manhattan, from a placed logic cell to
+the centre of the nearest cluster, on the final layout
+(``make spares-report``). The spare check holds it to 25 um in every region
+and fails on release 1.3's layout, which has no clusters.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are live scan flops, so a fix that takes one leaves it
+testable. Each takes D from its cluster's TIELO and scan enable from
+``scan_en``. Every cluster has two ``core_clk`` flops, and the 17 clusters
+within 25 um of a ring register have a ``ring_clk`` flop, 287 flops in all.
+The release's stitch puts each into the chain of its own clock that its
+strip of the die belongs to, ``ring_clk`` flops on chain 0. The chains hold
+560 flops (chain 0) and 1,290 or 1,291 (the others), within 1,500.
+
+Clock tree
+~~~~~~~~~~
+
+With the spare flops among its sinks the tree builder drew another trunk,
+and the port registers came 32 ps earlier than in release 1.3 at SS
+(``spares-a1``). The base's tree stage therefore takes the spare flops off
+their clocks while the tree is built, so that the builder has release
+1.3's sinks. Each cluster's spare flops of one clock then get a BUFx4 of
+their own beside them, fed from the nearest pin of an ungated leaf net of
+that clock, and where that pin lies more than 10 um away
+(``spares_feed_reach``), through a second BUFx4 beside the pin. A leaf net
+thus takes one more input and no long wire. The farthest cluster lies
+69.0 um from such a pin (63.2 um for ``ring_clk``), in a place whose
+registers are all behind clock gates. Spare flops hung straight on a leaf
+had put up to 69 um of wire on it and failed sign-off's clock pin slew
+(78.6 ps at TT, ``spares-a4``), and buffers fed from the trunk moved every
+register 7.8 ps later (``spares-a5``). The largest clock pin slew of
+``spares-a8`` is 34.0 ps at TT by the flow's extraction.
+
+Release 1.3 clocks its port registers about 14 ps after its mean, because
+its result pin registers spread along the band behind one gate. The base's
+placement gave that gate a shallower branch, and the port registers came
+13 ps earlier than release 1.3's. The 43 cells that drive their leaf nets,
+leaf buffers and clock gates, each get one BUFx4 in front, which drives a
+single input and adds about 21 ps at SS. The mean arrivals then lie within
+2.4 ps of release 1.3's at every register and within 5.8 ps at the port
+registers (``make spares-insertion``), and the port registers within
+7.1 ps of each other at SS. The cause of release 1.3's deeper tree is in
+the record *Clock tree depth of release 1.3*.
+
+What the spares cost
+~~~~~~~~~~~~~~~~~~~~
+
+=============================  ==================  ==================
+figure                         release 1.4         release 1.3
+=============================  ==================  ==================
+spare cells and their area     2,177, 295.5 um2    none
+spare clock buffers            232, 80 of them     none
+                               beside a leaf
+port register clock stages     43                  none
+cells in the routed layout     128,285             126,562
+cell and macro area (um2)      64,444              64,165
+SLVT share                     22.7%               20.6%
+worst setup, flow timer        +6.5 ps             +18.8 ps
+first routes short, placed     9,593 edges         8,387 edges
+mean arrival, SS / FF          302.8 / 170.7 ps    305.2 / 172.1 ps
+=============================  ==================  ==================
+
+The clusters take 0.3% of the core. They displace the densest logic of the
+centre column, and before the ECO stage the setup margin by the flow's
+timer fell from 18.8 to 2.1 ps, with more of the repair spent in SLVT.
+Power and drop are given with the sign-off figures in the integration
+notes.
 
 Hierarchy
 ---------

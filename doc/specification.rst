@@ -48,6 +48,10 @@ note, Speed grade 1.6 GHz). Release 1.3, the compact derivative, changes no
 function either. It is release 1.1 at 1.5 GHz, from the same patched
 sources, laid out afresh in a smaller die for the cost-reduced version of
 the radar processor (the physical design note, Compact derivative).
+Release 1.4, the spare-cell base, changes no function. It is release 1.3
+laid out again in release 1.3's die with clusters of spare cells for later
+metal-only fixes, and it drops into release 1.3's place (the physical
+design note, Spare-cell base).
 
 Function
 --------
@@ -376,6 +380,11 @@ die (width over height from 1.99 to 2.01) of at most 90,000 um2, which is
 about 66.5% starting utilization with the same cells and macros. Its ports,
 pin edges and pin order are release 1.1's, and its pin positions are its
 own. The cost-reduced chip pins its cube fabric to the derivative's pin
-table (the integration notes, Compact derivative).
+table (the integration notes, Compact derivative). The spare-cell base
+keeps release 1.3's die, pins to the shape and pin order, and its mean
+``core_clk`` arrival at every register and at the port registers stays
+within 10 ps of release 1.3's at SS and FF, since the chip's tree is
+balanced to release 1.3's arrivals. Every placed logic cell of the base
+lies within 25 um of a spare cluster.
 Scan has 20 chains of at most 1,500 flops, chain 0 on ``ring_clk`` and chains
 1 to 19 on ``core_clk``.

@@ -65,6 +65,18 @@ so-c1              sign-off, whole     23.6    0.0      7.8    n/a       0     6
 so-c2-rel          sign-off, release   23.6    0.0      7.8    n/a       0     63,912  96,246   signoff_5.rst
 drc-g-s1 to s13    sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_5.rst
 ci-c1              CI, route           n/a     n/a      n/a    0         0     n/a     n/a      signoff_5.rst
+style-1            build, all          n/a     n/a      n/a    n/a       n/a   n/a     n/a      signoff_6.rst
+spares-a1 placed   detailed placement  -32.3   -2428.0  9.6    0         n/a   63,033  114,477  spares_1.rst
+spares-a1          GDS                 5.4     0.0      8.4    0         0     64,610  130,596  spares_1.rst
+spares-a2          GDS                 4.2     0.0      n/a    0         0     n/a     n/a      spares_1.rst
+spares-a3          GDS                 2.2     0.0      n/a    0         0     n/a     n/a      spares_1.rst
+spares-a4          GDS                 2.7     0.0      8.2    0         0     64,474  129,037  spares_1.rst
+so-s0              sign-off, partial   0.1     0.0      7.9    n/a       n/a   n/a     n/a      spares_1.rst
+spares-a5          GDS                 3.5     0.0      n/a    0         0     n/a     n/a      spares_1.rst
+spares-a6          tree, stopped       n/a     n/a      n/a    n/a       n/a   n/a     n/a      spares_1.rst
+spares-a7          GDS                 2.1     0.0      8.2    0         0     64,444  128,285  spares_1.rst
+spares-a8          GDS                 6.5     0.0      3.2    0         0     64,444  128,285  spares_1.rst
+tree-t1            clock tree, trials  n/a     n/a      n/a    n/a       n/a   n/a     n/a      tree_1.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -125,3 +137,13 @@ before its routing and goals checks, so its row gives the figures of the
 checks that ended. ``so-r12-rel`` and ``so-r13`` were killed for lack of
 memory before their timing checks, and their rows give no figures.
 
+The ``spares`` rows are the spare-cell base (release 1.4). Their placed
+row is the same for all four attempts, which differ from the tree on.
+``spares-a2``, ``spares-a3`` and ``spares-a5`` were judged by the flow's
+timer and the insertion check only, and their hold, area and cells were not
+recorded. ``so-s0`` ran sign-off's structure, frozen, placement, grid,
+routing, power, ir, slack, clocks and electrical checks on ``spares-a4``,
+and failed on the clock pin slew.
+``style-1`` is ``make all`` from an empty build folder after the file
+headers were removed, which rebuilt releases 1.0 to 1.3 to their final DEF
+digests.
