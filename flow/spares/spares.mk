@@ -36,7 +36,7 @@ endef
 
 .PHONY: spares spares-place spares-cts spares-route spares-gds
 
-spares: spares-gds
+spares: spares-gds $(SPARES)/synth/ddm_demux.v
 
 # LAYOUT STAGES
 spares-place: $(SPARES_RESULTS)/4_3_placed.odb
