@@ -60,3 +60,19 @@ ddm_demux_eco1,setup_slack_ns,0.016837
 ddm_demux_eco1,synth_cells,96246
 ddm_demux_eco1,timed_endpoints,109002
 ddm_demux_eco1,wire_length_um,1.36419e+06
+ddm_demux_spares,bench_candidate_interval,288
+ddm_demux_spares,bench_idle_latency,342
+ddm_demux_spares,cell_area_um2,19502.6
+ddm_demux_spares,core_area_um2,87340
+ddm_demux_spares,die_area_um2,89616.8
+ddm_demux_spares,die_aspect,2
+ddm_demux_spares,excepted_endpoints,1240
+ddm_demux_spares,exceptions,32
+ddm_demux_spares,hold_slack_ns,0.003037
+ddm_demux_spares,max_delays_ns,10.6667
+ddm_demux_spares,period_ns,0.6667
+ddm_demux_spares,power_mw,193.926
+ddm_demux_spares,setup_slack_ns,0.008648
+ddm_demux_spares,synth_cells,96246
+ddm_demux_spares,timed_endpoints,109576
+ddm_demux_spares,wire_length_um,1.36659e+06
