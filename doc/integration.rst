@@ -856,6 +856,30 @@ The port registers of release 1.4 lie within 7.1 ps of each other at SS
 and 10.1 ps at FF, and between 18.5 and 25.6 ps after the register mean at
 SS.
 
+Drop and power
+~~~~~~~~~~~~~~
+
+The grid and the bump array are release 1.3's.
+
+=========================  ============================  =======
+figure                     value                         run
+=========================  ============================  =======
+static drop, VDD           2.18% of 0.7 V (15.2 mV)      so-s1
+static drop, VSS           2.21% of 0.7 V (15.5 mV)      so-s1
+own estimate, VDD          2.20% (15.4 mV)               so-s1
+own estimate, VSS          2.36% (16.5 mV)               so-s1
+limit on each rail         3% (21 mV)
+power at the workload      193.9 mW                      so-s1
+of it SRAM                 164.5 mW                      so-s1
+=========================  ============================  =======
+
+The base draws 2.2 mW more than release 1.3 at the workload (193.9
+against 191.7 mW), which was not split by cause. The own estimate (``make spares-drop``) runs the
+router's static grid analysis on the final layout with the cells scaled to
+sign-off's cell power, and its larger figure, 2.36% on VSS, leaves 4.5 mV
+of the limit. Power and drop are estimates, since they rest on the SRAM's
+typical view.
+
 Known limits and estimates
 --------------------------
 

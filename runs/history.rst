@@ -237,3 +237,16 @@ their figures and runs:
 * The hand-off timing models leave out exceptions with ``-through`` or
   ``-to`` (slightly pessimistic), and the hand-off SDC is more pessimistic
   than the sign-off SDC at hold on the outputs (``doc/integration.rst``).
+
+Closed at release 1.4
+---------------------
+
+* The later insertion delay of release 1.3 was traced level by level
+  (record *Clock tree depth of release 1.3*). Release 1.3's placement
+  spread the registers behind the large clock gates over wider areas, the
+  trees behind those gates took 22 to 30 ps longer, and the builder
+  balanced every other branch to them.
+* Our own drop estimate was recomputed on release 1.3's grid, not scaled:
+  2.16% on VDD and 2.36% on VSS (``make compact-drop``), below sign-off's
+  2.49% and 2.47%.
+
