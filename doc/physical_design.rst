@@ -1053,6 +1053,13 @@ registers (``make spares-insertion``), and the port registers within
 7.1 ps of each other at SS. The cause of release 1.3's deeper tree is in
 the record *Clock tree depth of release 1.3*.
 
+The tree stage derives each bank's SRAM clock feed again for the base's
+tree. On the placement estimate the leads came out between 67.9 ps
+(bank 2) and 109.6 ps (bank 1) ahead of the lane registers at SS, against
+the target of 100 ps, since no feed within reach of bank 2 arrived
+earlier. Sign-off's setup slack, which includes every gather path, passed
+with +8.6 ps (``so-s1``).
+
 What the spares cost
 ~~~~~~~~~~~~~~~~~~~~
 
