@@ -77,6 +77,10 @@ spares-a6          tree, stopped       n/a     n/a      n/a    n/a       n/a   n
 spares-a7          GDS                 2.1     0.0      8.2    0         0     64,444  128,285  spares_1.rst
 spares-a8          GDS                 6.5     0.0      3.2    0         0     64,444  128,285  spares_1.rst
 tree-t1            clock tree, trials  n/a     n/a      n/a    n/a       n/a   n/a     n/a      tree_1.rst
+so-s3              sign-off, slack     8.6     0.0      3.0    n/a       n/a   n/a     n/a      signoff_6.rst
+so-s1              sign-off, whole     8.6     0.0      3.0    n/a       0     64,191  96,246   signoff_6.rst
+so-s2              sign-off, release   8.6     0.0      3.0    n/a       0     64,191  96,246   signoff_6.rst
+drc-s-s1 to s9     sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_6.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and

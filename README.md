@@ -6,9 +6,10 @@ range-Doppler cube of a six-transmitter, eight-receiver array, it finds the
 empty Doppler band pair, maps the live bands to the transmitters, picks the
 velocity fold by beamforming and returns the 48 virtual channels with the
 fold compensated. It is one flat ASAP7 block with sixteen 256 x 256 SRAM
-macros, at 1.5 GHz (releases 1.0, 1.1 and 1.3) and 1.6 GHz (release 1.2).
+macros, at 1.5 GHz (releases 1.0, 1.1, 1.3 and 1.4) and 1.6 GHz (release
+1.2).
 
-![Routed layout of release 1.3, compact-a1](runs/compact_1.png)
+![Release 1.4 (spares-a8): the SRAM macros and the 135 spare clusters among the placed cells](runs/spares_1.png)
 
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst) (ports, registers, formats),
@@ -22,7 +23,9 @@ Release 1.1 is an ECO on release 1.0 in which `DROPPED` and `FRAME_ERRORS`
 saturate at 0xFFFF (patches in [eco/eco1](eco/eco1)).
 Release 1.2 is release 1.1 laid out afresh for a 625 ps `core_clk` in the
 same outline, and release 1.3 is release 1.1 laid out afresh at 1.5 GHz in
-a 2:1 die of at most 90,000 um2.
+a 2:1 die of at most 90,000 um2. Release 1.4 is release 1.3 laid out again
+in release 1.3's die with 135 clusters of spare cells for later metal-only
+fixes, and drops into release 1.3's place.
 
 | release | commit | configuration | signing run | verdict |
 |---|---|---|---|---|
@@ -30,63 +33,75 @@ a 2:1 die of at most 90,000 um2.
 | 1.1 | f7876a5 | `signoff/ddm_demux_eco1.toml` | so-r14 (`make signoff SIGNOFF_CONFIGS=ddm_demux_eco1`, clean clone of f4831c4) | SIGNOFF PASS ddm_demux_eco1: 30 passed, own checks passed |
 | 1.2 | 53f8e3a | `signoff/ddm_demux_1600.toml` | so-r12 (`make signoff`, clean clone of 53f8e3a) | SIGNOFF PASS ddm_demux_1600: 29 passed, own checks passed |
 | 1.3 | f6a291c | `signoff/ddm_demux_compact.toml` | so-c1 (`make signoff SIGNOFF_CONFIGS=ddm_demux_compact`, clean clone of f6a291c) | SIGNOFF PASS ddm_demux_compact: 29 passed, own checks passed |
+| 1.4 | 77887e5 | `signoff/ddm_demux_spares.toml` | so-s2 (`make signoff SIGNOFF_CONFIGS=ddm_demux_spares SIGNOFF_ARGS=--release`, clean clone of 77887e5) | SIGNOFF PASS ddm_demux_spares: 30 passed, with the release bars, own checks passed |
 
 The runs with the release bars (`signoff run --release`) passed as well.
 They are so-rel1, so-eco1-rel, so-r15-rel and so-c2-rel on releases 1.0 to
 1.3 (29, 30, 30 and 30 passed), and so-c2-rel, from a clean clone of
-4941cb3, also passed its record check against so-c1. The runs so-r14 and
+4941cb3, also passed its record check against so-c1. For release 1.4 the
+signing run so-s2 itself ran `signoff run --release` from its clean build,
+and its record check passed against so-s1's figures. The runs so-r14 and
 so-r15-rel were made on the later commit f4831c4, whose clean builds gave
 the same final DEF digests as so-r12. The run records are in [runs/](runs/).
 
 ## Targets and results
 
-The figures come from so-eco1 (commit 9749c68), so-r12 (commit 53f8e3a)
-and so-c1 (commit f6a291c). Release 1.1 was signed off by so-r14, which
-repeated so-eco1's figures within 2%, as so-r15-rel did so-r12's. A cell
-that names a run gives that run's figure, and an empty cell does not apply.
+The figures come from so-eco1 (commit 9749c68), so-r12 (commit 53f8e3a),
+so-c1 (commit f6a291c) and so-s1 (commit 1893eb5, the same layout as
+release 1.4). Release 1.1 was signed off by so-r14, which repeated
+so-eco1's figures within 2%, as so-r15-rel did so-r12's and so-s2 so-s1's.
+A cell that names a run gives that run's figure, and an empty cell does not
+apply.
 
-| target | limit | 1.1 (so-eco1) | 1.2 (so-r12) | 1.3 (so-c1) |
-|---|---|---|---|---|
-| `core_clk` setup, SS, 5% OCV, 20 ps uncertainty | >= 0 ps (1.2 at 625 ps) | +16.8 ps | +3.5 ps | +23.6 ps |
-| hold, every corner and mode | >= 0 ps | +8.2 ps (FF) | +8.2 ps (FF) | +7.8 ps (FF) |
-| shift mode setup, SS, 100 MHz | >= 0 ps | +1,697 ps | +1,701 ps | +1,474 ps |
-| port-register skew | <= 33 ps (1.2: 31 ps) | 20.5 ps | 16.1 ps | 23.4 ps |
-| clock-pin slew (TT) | <= 60 ps | 29.3 ps | 33.5 ps | 39.1 ps |
-| slew, SS | <= 320 ps | 288 ps | 298 ps | 286 ps |
-| static IR drop per rail (estimate) | <= 3% | 1.88% VDD, 1.79% VSS | 1.86% VDD, 1.89% VSS (SRAMs at 6.4 mW) | 2.49% VDD, 2.47% VSS |
-| SLVT share of cells | <= 25% | 23.9% | 23.9% | 20.6% |
-| DRC, router and deck | 0 | 0 and 0 (deck: 226 of 1,128 windows a draw, every window over the ECO's nets judged in so-eco-drc and so-eco-drc-s1) | 0 and 0 (deck: 645 of 1,128 windows judged in 14 draws, with drc-g-s1 to drc-g-s13) | 0 and 0 (deck: 190 of 946 windows, one draw) |
-| signals on M1 to M7, power on M8 and M9 | | M2 to M7, M8 and M9 | M2 to M7, M8 and M9 | M2 to M7, M8 and M9 |
-| scan chains | 20, <= 1,500 flops | 543 and 1,276 to 1,277 | 543 and 1,276 to 1,277 | 543 and 1,276 to 1,277 |
-| candidate interval, one engine | <= 288 cycles | 288 cycles | 288 cycles (180 ns) | 288 cycles |
-| acceptance to first beat | <= 360 cycles | 342 cycles | 342 cycles | 342 cycles |
-| synthesized cells (ENGINES = 1) | 172,000 | 96,246 | 96,904 | 96,246 |
-| die, starting utilization | 2:1 at 56%, <= 106,335 um2 (1.2: 461.16 x 230.58 um, <= 106,335 um2, 1.3: 2:1 within 1.99 to 2.01, <= 90,000 um2) | 461.16 x 230.58 um, 106,334 um2, 0.560 | 461.16 x 230.58 um, 106,334 um2 | 423.36 x 211.68 um, 89,617 um2, 0.664 at synthesis |
-| ports and pin order against 1.1 (1.2: also pins, outline) | 0 changes | | 0 changes | 0 changes |
-| mean `core_clk` insertion delay, SS and FF | 1.2: within 10 ps of 1.1, 1.3: reported | | +7.7 ps, +4.6 ps against 1.1 | 305.2 ps, 172.1 ps |
-| power at the workload (estimate) | | 190.9 mW | 204.3 mW | 191.7 mW |
-| line and branch coverage | 90% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% |
-| mutants caught | | 100%, control 100% | 100%, control 100% | 100%, control 100% |
-| ECO cells added, removed, resized, moved | <= 42, 0, 0, 0 | 42, 0, 0, 0 | | |
-| ECO nets routed again | <= 108 | 108 | | |
+| target | limit | 1.1 (so-eco1) | 1.2 (so-r12) | 1.3 (so-c1) | 1.4 (so-s1) |
+|---|---|---|---|---|---|
+| `core_clk` setup, SS, 5% OCV, 20 ps uncertainty | >= 0 ps (1.2 at 625 ps) | +16.8 ps | +3.5 ps | +23.6 ps | +8.6 ps |
+| hold, every corner and mode | >= 0 ps | +8.2 ps (FF) | +8.2 ps (FF) | +7.8 ps (FF) | +3.0 ps (FF) |
+| shift mode setup, SS, 100 MHz | >= 0 ps | +1,697 ps | +1,701 ps | +1,474 ps | +1,570 ps |
+| port-register skew | <= 33 ps (1.2: 31 ps) | 20.5 ps | 16.1 ps | 23.4 ps | 26.0 ps |
+| clock-pin slew (TT) | <= 60 ps | 29.3 ps | 33.5 ps | 39.1 ps | 37.6 ps |
+| slew, SS | <= 320 ps | 288 ps | 298 ps | 286 ps | 275 ps |
+| static IR drop per rail (estimate) | <= 3% | 1.88% VDD, 1.79% VSS | 1.86% VDD, 1.89% VSS (SRAMs at 6.4 mW) | 2.49% VDD, 2.47% VSS | 2.18% VDD, 2.21% VSS |
+| own drop estimate per rail | | | | 2.16% VDD, 2.36% VSS (`make compact-drop`) | 2.20% VDD, 2.36% VSS |
+| SLVT share of cells | <= 25% | 23.9% | 23.9% | 20.6% | 22.7% |
+| DRC, router and deck | 0 | 0 and 0 (deck: 226 of 1,128 windows a draw, every window over the ECO's nets judged in so-eco-drc and so-eco-drc-s1) | 0 and 0 (deck: 645 of 1,128 windows judged in 14 draws, with drc-g-s1 to drc-g-s13) | 0 and 0 (deck: 190 of 946 windows, one draw) | 0 and 0 (deck: at least 494 of 946 windows judged in seven draws, so-s1 and drc-s-s1 to s3, s7 to s9) |
+| signals on M1 to M7, power on M8 and M9 | | M2 to M7, M8 and M9 | M2 to M7, M8 and M9 | M2 to M7, M8 and M9 | M2 to M7, M8 and M9 |
+| scan chains | 20, <= 1,500 flops | 543 and 1,276 to 1,277 | 543 and 1,276 to 1,277 | 543 and 1,276 to 1,277 | 560 and 1,290 to 1,291, spare flops included |
+| candidate interval, one engine | <= 288 cycles | 288 cycles | 288 cycles (180 ns) | 288 cycles | 288 cycles |
+| acceptance to first beat | <= 360 cycles | 342 cycles | 342 cycles | 342 cycles | 342 cycles |
+| synthesized cells (ENGINES = 1) | 172,000 | 96,246 | 96,904 | 96,246 | 96,246 |
+| die, starting utilization | 2:1 at 56%, <= 106,335 um2 (1.2: 461.16 x 230.58 um, <= 106,335 um2, 1.3 and 1.4: 2:1 within 1.99 to 2.01, <= 90,000 um2) | 461.16 x 230.58 um, 106,334 um2, 0.560 | 461.16 x 230.58 um, 106,334 um2 | 423.36 x 211.68 um, 89,617 um2, 0.664 at synthesis | 423.36 x 211.68 um, 89,617 um2 |
+| ports and pin order against 1.1 (1.2: also pins, outline; 1.4: ports, pins, pin order, outline against 1.3) | 0 changes | | 0 changes | 0 changes | 0 changes |
+| mean `core_clk` insertion delay, SS and FF | 1.2: within 10 ps of 1.1; 1.4: every register and the port registers within 10 ps of 1.3 | | +7.7 ps, +4.6 ps against 1.1 | 305.2 ps, 172.1 ps | -2.4 ps, -1.4 ps; port registers +5.8 ps, +3.6 ps (`make spares-insertion`) |
+| spare clusters, reach from any logic cell | 1.4: <= 25 um | | | | 135 clusters, 2,177 cells, 287 flops, 295.5 um2; 19.4 um (`make spares-check`) |
+| power at the workload (estimate) | | 190.9 mW | 204.3 mW | 191.7 mW | 193.9 mW |
+| line and branch coverage | 90% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% |
+| mutants caught | | 100%, control 100% | 100%, control 100% | 100%, control 100% | 100%, control 100% |
+| ECO cells added, removed, resized, moved | <= 42, 0, 0, 0 | 42, 0, 0, 0 | | | |
+| ECO nets routed again | <= 108 | 108 | | | |
 
 Release 1.2's bench ran at 0.625 ns.
 
 ## What is open
 
-- No single `make signoff` run has judged releases 1.1, 1.2 and 1.3
-  together. One after the other they take about five hours.
+- No single `make signoff` run has judged releases 1.1 to 1.4 together.
+  Each was signed off by a clean run of its own configuration, and one
+  after the other they take about six hours.
+- Release 1.4's margins are thinner than release 1.3's: +8.6 ps of setup
+  and +3.0 ps of hold at FF, on a scan path into a cube input register
+  whose clock the base delays to keep release 1.3's port arrival.
 - Release 1.2's margins are thin. The flow's timer gives +2.1 ps of setup,
   and the insertion delay is 7.7 ps later than release 1.1's at SS, against
   the 10 ps that the drop-in allows.
-- Release 1.3's insertion delay is 22 ps (SS) and 12 ps (FF) later than
-  release 1.1's, though the die is smaller. The cause of its deeper tree was
-  not traced.
-- Release 1.3's static drop, 2.49%, leaves 3.5 mV of the 3% limit, and our own
-  scaled estimate (2.96%) leaves 0.3 mV.
+- Release 1.3's static drop, 2.49%, leaves 3.5 mV of the 3% limit. Our own
+  estimate, recomputed on its grid, reads below sign-off (2.16% VDD,
+  2.36% VSS), so sign-off's margin stays the design figure.
 - DRC is judged on sampled windows. Twelve draws on release 1.0 judged at
-  least 622 of 1,128 (55%) and 14 on release 1.2 at least 645 (57%), with no
-  finding.
+  least 622 of 1,128 (55%) and 14 on release 1.2 at least 645 (57%), with
+  no finding. Release 1.4's seven draws judged at least 494 of its 946
+  (52%), short of the 55% asked for, and release 1.3's layout had only its
+  own sign-off draw (190 of 946), since the machine was never idle for
+  more.
 - Figures that rest on the SRAM's typical-only model are estimates, and
   current density in the grid is not judged.
 - Scan is checked for shift only.
@@ -107,16 +122,18 @@ which holds everything specific to them. Only SIGNOFF PASS from `signoff`
 is a sign-off, and `signoff/pending` is empty.
 
     make model-test   # reference model tests
-    make              # releases 1.0 to 1.3 from the committed files
+    make              # releases 1.0 to 1.4 from the committed files
     make eco1         # release 1.1
     make g1600        # release 1.2
     make compact      # release 1.3
-    make compact-handoff   # its hand-off views (also handoff, eco1-handoff, g1600-handoff)
-    make signoff      # clean rebuild, then sign-off and own checks of 1.1 to 1.3
-    make signoff SIGNOFF_CONFIGS=ddm_demux_compact   # release 1.3 alone
+    make spares       # release 1.4, the spare-cell base
+    make spares-handoff    # its hand-off views (also handoff, eco1-handoff, g1600-handoff, compact-handoff)
+    make spares-report     # the spare inventory of the final layout
+    make signoff      # clean rebuild, then sign-off and own checks of 1.1 to 1.4
+    make signoff SIGNOFF_CONFIGS=ddm_demux_spares   # release 1.4 alone
     bash .ci/run      # what CI runs
 
-`make signoff` runs the three sign-off runs one after the other, since two
+`make signoff` runs the four sign-off runs one after the other, since two
 side by side overran the machine's 47 GB. CI took 23 minutes on an idle
 machine (ci-c1, [runs/signoff_5.rst](runs/signoff_5.rst)). It leaves out
 the whole sign-off, the scan shift, the hand-off views, the insertion delay
