@@ -148,6 +148,26 @@ ungated ``core_clk`` leaf net, in a place whose registers are all behind
 clock gates, and 63.2 um for ``ring_clk``; the second buffer carries that
 wire.
 
+Checks seen to fail
+-------------------
+
+* ``make spares-insertion-bad`` holds release 1.1's layout to release
+  1.3's arrivals and fails at SS and FF on every register and on the port
+  registers (``insertion: FAIL, SS every register, SS port registers, FF
+  every register, FF port registers``).
+* ``make spares-check-bad`` runs the spare check on release 1.3's layout,
+  which fails on the spares themselves and on the reach in every strip.
+  The check also failed, item by item, on ten damaged copies of
+  ``spares-a4``'s final DEF (an input moved to another cluster's tie, a TIEHI
+  removed, every input of a cluster on its TIELO, the clusters of bank
+  0's channel and of the west middle channel removed, a spare flop clocked
+  behind a gate, its scan enable on a tie, its scan input open, a spare
+  swapped to SLVT, an output wired to another spare, an extra ring flop
+  in the south band).
+* The own drop estimate failed on release 1.3's layout with the feed
+  points of one bump column (772 mV) and with the SRAM power doubled
+  (4.24% on VDD).
+
 Not done
 --------
 
