@@ -164,8 +164,40 @@ derivative's and the base's passed in 354 s. The checks on the five
 layouts side by side (an early run, a flow gate, a floorplan check and a
 proof for each, the spare check and its bad input) had not ended an hour
 later, when the session had to land, with a load average of 50 to 70 on
-15 cores. That step is where the time goes: each early run takes a third
-of the threads and each gate four sessions, which fitted four layouts
-(618 s in ``ci-c1``) but oversubscribes the machine with five. The whole
-run's time and verdict were not recorded, and CI is open beyond 40
-minutes.
+15 cores. The run was stopped and its time and verdict were not recorded.
+
+Commit 92040a6 then started the base's checks after the other four
+layouts' checks had ended. CI on that commit ran 1,436 s and failed one
+step of 39: in ``eco1-gate`` the functional SS session of the ECO's flow
+gate ended after its router DRC line, before its setup line, with no
+message of its own, while the four layouts' checks ran side by side. Its
+exit status lies in the part of CI's output that could not be read, so
+the cause is not proven; the measures below point at memory. The ECO's gate run alone on the same layout passed
+(setup +16.8 ps, hold +8.2 ps, in 223 s), and its four sessions peaked at
+14.0 GB of the machine's memory together, sampled every 3 s. Four such
+gates with four early runs and four proofs beside them outgrow a 47 GB
+machine; the base's whole set of checks peaked at 13.2 GB in 264 s.
+
+Commit a31c2f2 runs the checks in three waves: release 1.0 with its ECO,
+then the grade with the compact derivative, then the base. ``ci-s2`` ran
+``.ci/run`` in a fresh clone of a31c2f2 with an empty build folder, an
+empty ``HOME`` and ``CI=true``, on an otherwise idle machine, with the
+used memory sampled every 3 s:
+
+::
+
+    --- signoff eco1 lock,design,bench,mutants,coverage: passed in 361 s
+    --- g1600 flow compact flows: side by side in 269 s
+    --- early flow-gate check-floorplan equiv eco1-gate eco1-check-floorplan eco1-equiv: side by side in 260 s
+    --- signoff g1600 design,bench g1600-early g1600-gate ... compact-equiv: side by side in 327 s
+    --- spares-early spares-gate ... spares-equiv: side by side in 246 s
+    39 passed, 0 failed
+    ci exit 0, 1472 s, started Sat Dec 26 09:34:02 UTC 2026
+
+It passed in 1,472 s (24.5 minutes), under the 40 minutes allowed, and the
+used memory peaked at 25.8 GB, in the first wave. Its five final DEFs had
+the digests of ``route-6``, ``eco1-1``, ``g1600-a3``, ``compact-a1`` and
+``spares-a8``. The time goes to the function checks (361 s, the mutants
+and coverage among them), release 1.0's flow and ECO (263 s), while the
+grade's and the two compact layouts' flows run beside it, and the three
+waves of checks (833 s).

@@ -87,8 +87,6 @@ Release 1.2's bench ran at 0.625 ns.
 - No single `make signoff` run has judged releases 1.1 to 1.4 together.
   Each was signed off by a clean run of its own configuration, and one
   after the other they take about six hours.
-- CI with the base's flow oversubscribes the machine in its side-by-side
-  checks and ran past an hour (ci-s1), against the 30 minutes it aims at.
 - Release 1.4's margins are thinner than release 1.3's: +8.6 ps of setup
   and +3.0 ps of hold at FF, on a scan path into a cube input register
   whose clock the base delays to keep release 1.3's port arrival.
@@ -136,9 +134,9 @@ is a sign-off, and `signoff/pending` is empty.
     bash .ci/run      # what CI runs
 
 `make signoff` runs the four sign-off runs one after the other, since two
-side by side overran the machine's 47 GB. CI took 23 minutes on an idle
-machine with three layouts (ci-c1, [runs/signoff_5.rst](runs/signoff_5.rst)).
-With the base's flow added, the checks on five layouts side by side had
-not ended after an hour (ci-s1, [runs/signoff_6.rst](runs/signoff_6.rst)),
-so CI's time is open. It leaves out the whole sign-off, the scan shift,
-the hand-off views, the insertion delay and the wrap run.
+side by side overran the machine's 47 GB. CI builds all five layouts and
+runs their checks in three waves, so that its memory stays under 26 GB; it
+passed in 24.5 minutes on an idle machine (ci-s2, commit a31c2f2,
+[runs/signoff_6.rst](runs/signoff_6.rst)). It leaves out the whole
+sign-off, the scan shift, the hand-off views, the insertion delay and the
+wrap run.
