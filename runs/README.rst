@@ -81,6 +81,7 @@ so-s3              sign-off, slack     8.6     0.0      3.0    n/a       n/a   n
 so-s1              sign-off, whole     8.6     0.0      3.0    n/a       0     64,191  96,246   signoff_6.rst
 so-s2              sign-off, release   8.6     0.0      3.0    n/a       0     64,191  96,246   signoff_6.rst
 drc-s-s1 to s9     sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_6.rst
+drc-c-s0 to s8     sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_6.rst
 ci-s1, stopped     CI, checks          n/a     n/a      n/a    0         0     n/a     n/a      signoff_6.rst
 ci-s2              CI, route           n/a     n/a      n/a    0         0     n/a     n/a      signoff_6.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================

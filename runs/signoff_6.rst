@@ -4,7 +4,7 @@ sign-off 6: release 1.4, the spare-cell base
 Whole sign-off runs of release 1.4 from clean checkouts beside the locked
 limits, so that the lock check was judged, a clean rebuild of releases 1.0
 to 1.3 after the file headers were removed, the drc draws on the base's
-layout and CI on an otherwise idle machine.
+layout and on release 1.3's, and CI on an otherwise idle machine.
 
 Runs
 ----
@@ -69,8 +69,20 @@ Runs
     its own ``--out`` and three jobs, on the GDS of ``spares-a8`` as the
     working build made it (final DEF digest
     ec5c57fe386210cc430f632bc3556498). Seeds 4 to 6 stopped when the disk
-    filled and judged nothing, and earlier draws on ``spares-a4`` and
-    ``spares-a7`` were stopped when those layouts were left.
+    filled and judged nothing, and were drawn again on the same GDS in a
+    later session; seeds 10 and 11 were started then and stopped once the
+    base had passed 55%, before they judged anything. Earlier draws on
+    ``spares-a4`` and ``spares-a7`` were stopped when those layouts were
+    left.
+
+``drc-c-s0`` to ``drc-c-s8``
+    ``signoff run signoff/ddm_demux_compact.toml --only drc --seed N``
+    with its own ``--out`` and three jobs, on the GDS of ``compact-a1``
+    (release 1.3, final DEF digest b278144f60872924bf2335a9666c214a) as
+    the working build made it, six draws side by side. Seed 0 repeats the
+    draw of ``so-c1``, whose clips were no longer kept. Seeds 9 to 14 were
+    started and stopped once release 1.3 had passed 55%, before they
+    judged anything.
 
 Verdicts
 --------
@@ -138,20 +150,35 @@ makes later.
 DRC windows
 -----------
 
-Seven draws on ``spares-a8``, each passing with no judged marker, judged
-at least 494 of its 946 windows (52%), counted by
+Ten draws on ``spares-a8``, each passing with no judged marker, judged
+at least 542 of its 946 windows (57%), counted by
 ``scripts/drc_windows.py`` from their clips: seed 0 (``so-s1``) 189, then
-seeds 1, 2, 3, 7, 8 and 9 added 112, 73, 46, 38, 19 and 17. That is short
-of the 55% that releases 1.0 and 1.2 reached, and at the last rate about
-three more draws would be needed. Of the 452 windows never judged, 378 lie
-at least half over the SRAM macros, which the draw seldom picks. Release
-1.3's layout had no further draw, since the machine was never idle.
+seeds 1, 2, 3, 7, 8, 9, 4, 5 and 6 added 112, 73, 46, 38, 19, 17, 22, 15
+and 11. That passes the 55% that releases 1.0 and 1.2 reached. Of the 404
+windows never judged, 356 lie at least half over the SRAM macros, which
+the draw seldom picks, since it weights a window by its signal wires.
 
 ::
 
     s9: 190 clips, 187 windows placed, 3 not placed, 17 not in an earlier run, 494 of 946 so far
-    judged: 494 windows, 70 of them at least half over the 16 macros
-    not judged: 452 windows, 378 of them at least half over the 16 macros
+    s4: 190 clips, 188 windows placed, 2 not placed, 22 not in an earlier run, 516 of 946 so far
+    s5: 190 clips, 188 windows placed, 2 not placed, 15 not in an earlier run, 531 of 946 so far
+    s6: 190 clips, 189 windows placed, 1 not placed, 11 not in an earlier run, 542 of 946 so far
+    judged: 542 windows, 92 of them at least half over the 16 macros
+    not judged: 404 windows, 356 of them at least half over the 16 macros
+
+Nine draws on release 1.3's layout (``drc-c-s0`` to ``drc-c-s8``), run
+while the machine had nothing else to do, each passing with no judged
+marker, judged at least 532 of its 946 windows (56%): seed 0 190, then
+seeds 1 to 8 added 113, 73, 48, 34, 29, 18, 16 and 11. Of the 414 windows
+never judged, 360 lie at least half over the SRAM macros.
+
+::
+
+    s7: 190 clips, 188 windows placed, 2 not placed, 16 not in an earlier run, 521 of 946 so far
+    s8: 190 clips, 186 windows placed, 4 not placed, 11 not in an earlier run, 532 of 946 so far
+    judged: 532 windows, 88 of them at least half over the 16 macros
+    not judged: 414 windows, 360 of them at least half over the 16 macros
 
 CI
 --

@@ -64,7 +64,7 @@ apply.
 | static IR drop per rail (estimate) | <= 3% | 1.88% VDD, 1.79% VSS | 1.86% VDD, 1.89% VSS (SRAMs at 6.4 mW) | 2.49% VDD, 2.47% VSS | 2.18% VDD, 2.21% VSS |
 | own drop estimate per rail | | | | 2.16% VDD, 2.36% VSS (`make compact-drop`) | 2.20% VDD, 2.36% VSS |
 | SLVT share of cells | <= 25% | 23.9% | 23.9% | 20.6% | 22.7% |
-| DRC, router and deck | 0 | 0 and 0 (deck: 226 of 1,128 windows a draw, every window over the ECO's nets judged in so-eco-drc and so-eco-drc-s1) | 0 and 0 (deck: 645 of 1,128 windows judged in 14 draws, with drc-g-s1 to drc-g-s13) | 0 and 0 (deck: 190 of 946 windows, one draw) | 0 and 0 (deck: at least 494 of 946 windows judged in seven draws, so-s1 and drc-s-s1 to s3, s7 to s9) |
+| DRC, router and deck | 0 | 0 and 0 (deck: 226 of 1,128 windows a draw, every window over the ECO's nets judged in so-eco-drc and so-eco-drc-s1) | 0 and 0 (deck: 645 of 1,128 windows judged in 14 draws, with drc-g-s1 to drc-g-s13) | 0 and 0 (deck: at least 532 of 946 windows judged in nine draws, drc-c-s0 to s8) | 0 and 0 (deck: at least 542 of 946 windows judged in ten draws, so-s1 and drc-s-s1 to s9) |
 | signals on M1 to M7, power on M8 and M9 | | M2 to M7, M8 and M9 | M2 to M7, M8 and M9 | M2 to M7, M8 and M9 | M2 to M7, M8 and M9 |
 | scan chains | 20, <= 1,500 flops | 543 and 1,276 to 1,277 | 543 and 1,276 to 1,277 | 543 and 1,276 to 1,277 | 560 and 1,290 to 1,291, spare flops included |
 | candidate interval, one engine | <= 288 cycles | 288 cycles | 288 cycles (180 ns) | 288 cycles | 288 cycles |
@@ -96,12 +96,11 @@ Release 1.2's bench ran at 0.625 ns.
 - Release 1.3's static drop, 2.49%, leaves 3.5 mV of the 3% limit. Our own
   estimate, recomputed on its grid, reads below sign-off (2.16% VDD,
   2.36% VSS), so sign-off's margin stays the design figure.
-- DRC is judged on sampled windows. Twelve draws on release 1.0 judged at
-  least 622 of 1,128 (55%) and 14 on release 1.2 at least 645 (57%), with
-  no finding. Release 1.4's seven draws judged at least 494 of its 946
-  (52%), short of the 55% asked for, and release 1.3's layout had only its
-  own sign-off draw (190 of 946), since the machine was never idle for
-  more.
+- DRC is judged on sampled windows, with no finding in any draw: at least
+  622 of 1,128 (55%) on release 1.0 in twelve draws, 645 of 1,128 (57%) on
+  release 1.2 in 14, 532 of 946 (56%) on release 1.3 in nine and 542 of
+  946 (57%) on release 1.4 in ten. The windows never judged lie mostly
+  over the SRAM macros, which the draw seldom picks.
 - Figures that rest on the SRAM's typical-only model are estimates, and
   current density in the grid is not judged.
 - Scan is checked for shift only.
