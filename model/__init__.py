@@ -1,1 +1,0 @@
-"""Bit-exact reference model of ddm_demux."""

@@ -1,5 +1,5 @@
-"""Bit-exact reference model of ddm_demux, from its number formats to the whole block."""
 import math
+
 TX = 6
 RX = 8
 BANKS = 8

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the model's quarter-wave phasor table into rtl/ddm_phasor.sv, or checks that the two agree."""
-
 import argparse
 import pathlib
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Clears the obstructions of an abstract LEF around the pin shapes on the named layers."""
-
 import argparse
 import re
 import sys

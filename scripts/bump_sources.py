@@ -1,5 +1,3 @@
-"""Prints the bump array of releases 1.0 to 1.2 as the power sources that sign-off reads (signoff/bumps.toml)."""
-
 import sys
 
 # BUMP ARRAY

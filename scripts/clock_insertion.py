@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Compare the core_clk insertion delay of a layout with a reference layout at SS and FF."""
-
 import argparse
 import math
 import sys
@@ -102,7 +100,8 @@ def print_corner(corner, names, layouts):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Compare the core_clk insertion delay of a layout with a reference layout at SS and FF.")
     parser.add_argument("--reference", nargs=3, metavar=("NAME", "SS", "FF"), required=True,
                         help="name of the reference layout and its figure files")
     parser.add_argument("--layout", nargs=3, metavar=("NAME", "SS", "FF"), required=True,

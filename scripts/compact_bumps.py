@@ -1,5 +1,3 @@
-"""Prints the compact derivative's bump array as the power sources that sign-off reads (signoff/bumps_compact.toml)."""
-
 import sys
 
 # BUMP ARRAY

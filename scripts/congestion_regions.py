@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Sums the global router's congestion markers by floorplan region, with the router's overflow by layer."""
-
 import argparse
 import re
 import sys

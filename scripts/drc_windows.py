@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Counts the distinct die windows that sign-off's DRC runs clipped, over several runs.
-
-A clip with too few shapes to place on the grid (nearly empty windows over the SRAMs) is left out, so
-the count is a lower bound.
-"""
-
 import argparse
 import glob
 import os
@@ -97,6 +91,8 @@ def main():
         unplaced = 0
         for clip in clips:
             window = clip_window(clip, width, height)
+            # A clip with too few shapes to place on the grid (nearly empty windows over the SRAMs) is left
+            # out, so the count is a lower bound.
             if window is None:
                 unplaced += 1
                 continue

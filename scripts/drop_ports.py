@@ -1,5 +1,3 @@
-"""Copy a flat Verilog netlist with some output ports turned into inner wires."""
-
 import argparse
 import re
 import sys
@@ -28,7 +26,8 @@ def drop_ports(text, top, ports):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Copy a flat Verilog netlist with some output ports turned into inner wires.")
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy the frozen sources into an ECO folder and apply the ECO's patches there."""
 import argparse
 import json
 import pathlib

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Prints an MD5 digest of each GDS file without the time stamps of its library and structure headers, so
-that equal layouts give equal digests. Exits with 1 when the files given do not all have the same digest."""
-
 import hashlib
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write a speed grade's design description from the description of the release that it is built from."""
 import argparse
 import json
 import sys

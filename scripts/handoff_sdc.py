@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a mode's hand-off SDC: the sign-off SDC with its port budgets as plain numbers."""
-
 import argparse
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the signal pins of a final DEF as a reStructuredText table: edge, position, layer and direction."""
-
 import argparse
 import re
 import sys

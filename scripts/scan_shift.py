@@ -1,6 +1,3 @@
-"""Traces the scan chains of a gate netlist, checks their length, clock and scan enable, and simulates a
-shift through every chain."""
-
 import argparse
 import os
 import re

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a layout's mean core_clk arrival, at every register and at the port registers, to a reference layout's."""
-
 import argparse
 import os
 import sys
@@ -12,7 +10,8 @@ GROUPS = {"registers": "every register", "port_registers": "port registers"}
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Hold a layout's mean core_clk arrival, at every register and at the port registers, to a reference layout's.")
     parser.add_argument("--reference", nargs=3, metavar=("NAME", "SS", "FF"), required=True)
     parser.add_argument("--layout", nargs=3, metavar=("NAME", "SS", "FF"), required=True)
     parser.add_argument("--limit", type=float, required=True, help="largest difference of a mean, ps")

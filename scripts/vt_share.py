@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Count the threshold flavours of the standard cells in a gate netlist and fail above the SLVT limit."""
-
 import argparse
 import collections
 import re
@@ -19,7 +17,8 @@ def count(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Count the threshold flavours of the standard cells in a gate netlist and fail above the SLVT limit.")
     parser.add_argument("netlist")
     parser.add_argument("--limit", type=float, default=0.25, help="largest SLVT share of the cells")
     args = parser.parse_args()

@@ -1,5 +1,3 @@
-"""Writes the final GDS from the routed DEF and the standard cells' own layouts."""
-
 import os
 import sys
 

@@ -1,5 +1,3 @@
-"""Tests of the model's arithmetic against hand-worked cases, from rounding and saturation to the velocity phase."""
-
 import json
 import math
 import random

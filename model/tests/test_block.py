@@ -1,5 +1,5 @@
-"""Tests of the model as a block: tiles and halves, framing, registers and the configuration commit."""
 import pytest
+
 from model.ddm_model import (
     NODE_ID, Block, pack_beat, pack_candidate, pack_frame, process_candidate,
     unpack_frame,

@@ -1,5 +1,3 @@
-"""Tests of the model's candidate processing on point targets, the hypothesis search and the transfer formats."""
-
 import cmath
 import math
 import random

@@ -1,5 +1,3 @@
-"""Checks that the quarter-wave table in the RTL is the model's."""
-
 import subprocess
 import sys
 from pathlib import Path

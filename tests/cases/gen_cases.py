@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the testbench's input and expected files under tests/cases/ from the reference model."""
-
 import argparse
 import math
 import random
