@@ -60,12 +60,11 @@ g1600-a2: useful skew in the tree
 ---------------------------------
 
 The plan's third lever. The tree builder was offered 15 ps of useful skew
-(``-useful_skew 15``) with the grade's skew limit of 31 ps. It spent none::
-
-    [INFO CTS-0911] The tree is balanced: 41 ps are kept back for what cells,
-    legalizing and routing may add to a tree with skew on purpose (they mostly
-    add less), which takes up the limit of 31 ps. A limit of about 48 ps leaves
-    room.
+with the grade's skew limit of 31 ps. It spent none. Its log reports the
+tree as balanced, with 41 ps kept back for what cells, legalization and
+routing may add to a tree with skew on purpose. That takes up the limit of
+31 ps, and a limit of about 48 ps would leave room
+(``tools/logs/g1600_1.txt``).
 
 The tree came out identical to g1600-a1's, and the run was stopped after
 the tree. A skew limit of 48 ps would let the port registers drift from the
@@ -84,15 +83,14 @@ g1600-a3: ECO stage on the routed database
 The plan's fifth lever. ``flow/g1600/route_eco.tcl`` reads the routed
 database, extracts it, repairs setup with a 2 ps margin and hold, and
 routes the touched nets again. Repair first made no change at all (rows
-marked ``x``), because it weighed the area of every step against the
-slack::
-
-    [INFO RSZ-9933] ... further steps gained less than they cost (rows marked
-    x). At this slack 1 % of the period is worth 2.8 % of area.
-
-With area weighed less (``set_opt_config -area_per_period 20``) it still
-made no change. The stage therefore swaps the LVT and RVT cells of each
-path under the margin, capture flops included, to their SLVT twins in place.
+marked ``x`` in its log), because it weighed the area of every step
+against the slack. Its log reports that further steps gained less than
+they cost, since at this slack 1% of the period was worth 2.8% of area
+(``tools/logs/g1600_1.txt``). With area weighed less, letting repair spend
+20% of area for 1% of the period (``eco_area_per_period`` in
+``flow/g1600/settings.tcl``), it still made no change. The stage therefore
+swaps the LVT and RVT cells of each path under the margin, capture flops
+included, to their SLVT twins in place.
 A twin has the same footprint and pins, so no net is routed again::
 
     eco: 18 cells to SLVT on paths under 2 ps

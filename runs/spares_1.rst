@@ -30,10 +30,11 @@ each bank channel and a grid of 5 by 9 over the centre column. That is
     ...
     spares: 135 clusters, 2177 cells, 17 ring_clk flops, 295.5 um2
 
-Repair kept every tie cell, which the dont_touch flag holds
-(``RSZ-9918 270 constant output(s), such as spare_c000_tiehi_0/H ... were
-left so``). The stitch put the 287 spare flops into the chains of their
-clocks, 560 flops on chain 0 and 1,290 or 1,291 on the others.
+Repair kept every tie cell, which the dont_touch flag holds. Its log
+reports 270 tie outputs, such as ``spare_c000_tiehi_0/H``, left as they
+were (``tools/logs/spares_1.txt``). The stitch put the 287 spare flops
+into the chains of their clocks, 560 flops on chain 0 and 1,290 or 1,291
+on the others.
 
 At placement, with ideal clocks, the worst setup slack was -32.3 ps
 against release 1.3's -34.1 ps, but the TNS was -2,428 ps over 260

@@ -77,10 +77,11 @@ Behind the gate, each channel buffer slot now takes four buffer levels and
 instead of 113 ps, and each spectrum buffer slot 95 ps instead of 68 ps.
 The trunk reaches the channel buffer gates at about 150 ps in both
 layouts, so these subtrees end later, and the builder balances every other
-branch to them. The tree builder's own log shows the longer subtrees
-(``CTS-0927``, a gate 155.2 ps before its last register in release 1.0's
-tree and 165.9 ps in release 1.3's) and the later target (``CTS-0901``,
-latency 271.9 to 298.7 ps against 301.0 to 319.5 ps).
+branch to them. The tree builder's own log shows the longer subtrees and
+the later target. In release 1.0's tree the clock reaches a gate 155.2 ps
+before its last register, and in release 1.3's 165.9 ps before it. The
+latency of ``core_clk`` is 271.9 to 298.7 ps against 301.0 to 319.5 ps.
+The log lines are kept in ``tools/logs/tree_1.txt``.
 
 The balancing is where the extra levels come from. The trunk reaches the
 other gates through more and weaker stages (bank 6's energy gate at level
@@ -181,10 +182,10 @@ Unchecked
   without repair, on placement estimates. They add the spare flops to
   release 1.3's placement and do not place the design again, which the
   base does.
-* Laypnr reading the ``.odb`` with its own extraction puts both means about
-  7 ps later at SS (290.2 and 313.8 ps) and 7 to 8 ps later at FF. The
-  difference between the layouts is about the same (23.6 and 13.5 ps).
-  The figures here come from the open timer on the DEF.
+* The router's timer, reading the ``.odb`` with its own extraction, puts
+  both means about 7 ps later at SS (290.2 and 313.8 ps) and 7 to 8 ps
+  later at FF. The difference between the layouts is about the same (23.6
+  and 13.5 ps). The figures here come from the open timer on the DEF.
 * Only ``core_clk`` was traced. We did not trace why the placer spread
   each unit as it did, or what the builder uses to choose how many
   levels the trunk gets.

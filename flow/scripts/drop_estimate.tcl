@@ -12,8 +12,8 @@ read_sdc $::env(DROP_SDC)
 set_propagated_clock [all_clocks]
 source $rc_file
 
-# The platform gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021). These are the
-# extraction rules' values.
+# The platform gives M8 and M9 no resistance, which stops the grid analysis. These are the extraction
+# rules' values.
 set_layer_rc -layer M8 -resistance 8.44656E-03
 set_layer_rc -layer M9 -resistance 8.89465E-03
 
