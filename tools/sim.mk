@@ -7,7 +7,7 @@ SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SIM_SEED ?= 1
-SIM = poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED) $(addprefix -v ,$(SIM_CELLS))
+SIM = poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --build-threads $(THREADS) --seed $(SIM_SEED) $(addprefix -v ,$(SIM_CELLS))
 
 # LINT
 # Verilator builds the bench for sign-off, so the RTL is linted there too. The
