@@ -20,8 +20,12 @@ set_keep_registers
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
-synthesize -stages $out_dir/stages
+# A fix to released RTL is built like the release's synthesis, from the choices that it wrote, so that the
+# new netlist differs from the old one only where the text does and the two can be proved equal.
+set like [expr {[info exists ::env(SYNTH_LIKE)] ? [list -like $::env(SYNTH_LIKE)] : {}}]
+synthesize -stages $out_dir/stages {*}$like
 write_netlist $out_dir/$design_top.v
+report_choices > $out_dir/choices.txt
 write_register_record $out_dir/registers.tsv
 
 # REPORTS
