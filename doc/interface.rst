@@ -116,7 +116,9 @@ A frame on ``ring_in_data`` with ``ring_in_valid`` high leaves on
 ``ring_out_data`` with ``ring_out_valid`` one ``ring_clk`` later. A write frame
 for this node writes the register and is forwarded unchanged. A read frame for
 this node is forwarded with ``[15:0]`` replaced by the register's value (0 for
-an unmapped address). Frames for other nodes pass unchanged. Writes to
+an unmapped address). The data field of a read frame is ignored, except that
+from release 1.5 bit 3 of a read frame of ``FLAGS`` asks for a read-and-clear
+(New losses, below). Frames for other nodes pass unchanged. Writes to
 read-only or unmapped addresses are ignored. A frame that arrives while the
 ring is in reset is dropped, up to the second ``ring_clk`` edge after
 ``ring_rst_n`` rises, when the synchronized reset ends; later frames are handled
@@ -145,8 +147,9 @@ address  name                type  reset       contents
 0x32     ``DROPPED``         RO    0x0000      candidates dropped for a lost tile, held at 0xFFFF
 0x33     ``FRAME_ERRORS``    RO    0x0000      tiles dropped for an early or missing ``cube_tlast``,
                                                held at 0xFFFF
-0x34     ``FLAGS``           RO    0x0000      [0] ``pattern_refused``; [1] applied ``enable``;
-                                               [2] commit busy on the ring side
+0x34     ``FLAGS``           RO    0x0008      [0] ``pattern_refused``; [1] applied ``enable``;
+                                               [2] commit busy on the ring side; [3] ``new_losses``
+                                               (from release 1.5)
 =======  ==================  ====  ==========  ===========================================================
 
 The reset pattern is ``p_m = m`` and empty slots 6 and 7. Unused bits read 0.
@@ -157,7 +160,36 @@ reader that polls seldom never sees a small count after many losses. Release
 1.0 wrapped the loss counters modulo 2^16 as well, and release 1.1 changed
 only that. A core reset clears all four counters and ``pattern_refused``.
 Status registers 0x30 to 0x34 show the core's last status transfer, a few
-microseconds old at most; 0x34 bit 2 is live.
+microseconds old at most; 0x34 bit 2 is live, and bit 3 is kept on the ring
+side. Release 1.4 and earlier read ``FLAGS`` bit 3 as 0 and reset ``FLAGS``
+to 0x0000. ``ID`` reads 0xDD01 in every release, and the chip's revision
+register, outside this block, tells release 1.5 from release 1.4.
+
+New losses
+~~~~~~~~~~
+
+From release 1.5, ``FLAGS`` bit 3 reads 1 when a candidate or a tile may
+have been lost since the last read-and-clear of ``FLAGS``, counted or not,
+so it still shows losses once ``DROPPED`` or ``FRAME_ERRORS`` holds 0xFFFF.
+The two reads of ``FLAGS`` are, for node ID 0x10:
+
+==================  ============  ===========================================
+frame               word          effect on bit 3
+==================  ============  ===========================================
+read-and-clear      0x9034_0008   returns the bit and clears it
+plain read          0x9034_0000   returns the bit and leaves it
+==================  ============  ===========================================
+
+Any read of ``FLAGS`` with data bit 3 set is a read-and-clear, whatever the
+other data bits hold. A loss sets the bit with the first status transfer
+filled in or after its cycle, a few microseconds later at most. The bit
+is cleared when this node forwards the frame, so a read-and-clear lost
+further along the ring takes the bit with it, and the next read returns 0
+with that loss unreported. A frame lost before this node clears nothing.
+
+A ring reset sets the bit, so the first read of ``FLAGS`` after it returns
+bit 3 = 1. A core reset sets ``loss_pending`` in the core, so the first status
+transfer after it brings bit 3 = 1. Bit 3 is known on every read.
 
 Where requests meet
 -------------------
@@ -183,6 +215,18 @@ core reset while status crosses                 ring side keeps its last status;
                                                 brings the cleared counters
 ring reset while status crosses                 after the reset, a status request still high is acknowledged without
                                                 copying; the next transfer fills the registers
+core reset alone, in any cycle of a status      from release 1.5: the transfer in flight may be lost; the first
+transfer                                        transfer after the reset brings ``FLAGS`` bit 3 = 1
+ring reset alone, in any cycle of a status      from release 1.5: bit 3 is 1 when the reset ends, whatever the
+transfer                                        transfer was carrying; the first read of ``FLAGS`` returns 1
+status copy bringing a loss against a           the read returns bit 3 as it was before that cycle; the set wins, so
+read-and-clear of ``FLAGS`` in one cycle        the bit stays 1 and the next read-and-clear returns 1
+loss in the cycle of a snapshot fill            goes into that snapshot, and ``loss_pending`` is cleared; the next
+                                                status copy sets bit 3
+plain read of ``FLAGS`` between a loss and a    the plain read leaves bit 3; the read-and-clear returns 1 and clears it
+read-and-clear
+two read-and-clears of ``FLAGS`` back to back   the first returns the bit and clears it; the second returns 0 unless a
+                                                status copy brought a loss in the cycle of the first or since
 early ``cube_tlast``                            tile dropped, half freed, ``FRAME_ERRORS`` + 1, next beat starts a tile
 missing ``cube_tlast``                          tile dropped, half freed, ``FRAME_ERRORS`` + 1, beats discarded through
                                                 the next ``cube_tlast``

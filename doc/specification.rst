@@ -52,6 +52,12 @@ Release 1.4, the spare-cell base, changes no function. It is release 1.3
 laid out again in release 1.3's die with clusters of spare cells for later
 metal-only fixes, and it drops into release 1.3's place (the physical
 design note, Spare-cell base).
+Release 1.5 (ECO 2) adds bit 3 of ``FLAGS``, ``new_losses``, which shows
+whether losses go on once the loss counters have saturated (New losses,
+below). It is a metal-only fix on release 1.4's routed database. Every cell
+stays where release 1.4 placed it, and release 1.4's spare cells carry the
+new logic. Its patches in ``eco/eco2/`` apply after those of ECO 1. Nothing
+else differs, and the ``ID`` register is unchanged.
 
 Function
 --------
@@ -309,6 +315,41 @@ register with its counters and flags and raises a request whenever the
 previous transfer has finished, and the ring side copies it into its status
 registers.
 
+New losses
+~~~~~~~~~~
+
+From release 1.5, ``FLAGS`` bit 3 (``new_losses``) reads 1 when a loss may
+have happened since the last read-and-clear of ``FLAGS``, whether or not
+``DROPPED`` and ``FRAME_ERRORS`` could still count it. A read frame of
+``FLAGS`` for this node whose data field has bit 3 set is a read-and-clear.
+It returns the bit and clears it. Any other read leaves the bit, so
+configuration software that reads ``FLAGS`` for ``pattern_refused``, or a
+register dump, does not take it from the health monitor.
+
+The flag is kept in three registers along the status transfer:
+
+* ``loss_pending`` in the core (``u_cfg_cdc``) is set by a loss event
+  (``events_q.cand_dropped`` or ``events_q.frame_error``, the events that
+  drive the counters, saturated or not) and cleared when the snapshot is
+  filled (``status_fill``).
+* ``snapshot_new_losses``, a field of the snapshot, is loaded at a fill with
+  ``loss_pending`` or the event of that cycle, so an event in the fill cycle
+  goes into that snapshot. Like the rest of the snapshot it has no reset. It
+  crosses as ``status_hold.flags[2]`` under the status request and
+  acknowledge, so the crossing is the snapshot's and no new signal crosses.
+* ``new_losses`` on the ring side (``u_ring_node``) is set by a status copy
+  (``status_load``) that brings the bit, and cleared when a read-and-clear of
+  ``FLAGS`` for this node is forwarded. If both happen in one cycle, the set
+  wins and the read returns the value from before that cycle. ``FLAGS[3]``
+  reads this register.
+
+Either reset sets the flag (Clocks and resets). The clear takes effect as
+this node forwards the frame, so a read-and-clear that is lost further along
+the ring loses the bit, and the monitor's next read returns 0 with a loss
+unreported. A frame lost before it reaches this node clears nothing. The
+integration notes say how the monitor allows for this (*Mayhaw-DDM
+integration notes*, Metal-only fix).
+
 Clocks and resets
 -----------------
 
@@ -348,12 +389,23 @@ A core reset alone:
 * returns the applied configuration to its reset values (``enable`` = 0), so
   software must commit again, and clears the core's counters;
 * drops candidates of tiles that were lost, by their tile number, and counts
-  them.
+  them;
+* from release 1.5, sets ``loss_pending``, since it flushes candidates and
+  tiles without counting them and can drop a filled snapshot before the ring
+  side copies it. The first status transfer after the reset brings
+  ``FLAGS[3]`` = 1.
 
 A ring reset alone returns the shadow and status registers of the ring side to
 their reset values and drops a frame in flight (``ring_out_valid`` is low while
 in reset). The applied configuration in the core is untouched, and a commit in
-progress is abandoned.
+progress is abandoned. From release 1.5 it sets ``new_losses`` rather than
+clearing it, because it can cut a status transfer after the core has cleared
+``loss_pending``. The first read of ``FLAGS`` after a ring reset returns
+bit 3 = 1.
+
+``loss_pending`` is known (1) after a core reset and ``new_losses`` after a
+ring reset. ``snapshot_new_losses`` is known from the first fill, which comes
+before any status copy, so ``FLAGS[3]`` is known on every read.
 
 Memories
 --------
@@ -385,6 +437,8 @@ keeps release 1.3's die, pins to the shape and pin order, and its mean
 ``core_clk`` arrival at every register and at the port registers stays
 within 10 ps of release 1.3's at SS and FF, since the chip's tree is
 balanced to release 1.3's arrivals. Every placed logic cell of the base
-lies within 25 um of a spare cluster.
+lies within 25 um of a spare cluster. Release 1.5 keeps release 1.4's cells
+in their places, its pins, its clock tree and its arrivals, and changes
+metal only.
 Scan has 20 chains of at most 1,500 flops, chain 0 on ``ring_clk`` and chains
 1 to 19 on ``core_clk``.
