@@ -21,6 +21,9 @@ include flow/compact/compact.mk
 include flow/compact/handoff.mk
 include flow/spares/spares.mk
 include flow/spares/handoff.mk
+include eco/eco2.mk
+-include eco/eco2_bench.mk
+include flow/eco2/handoff.mk
 
 # FLOW RESULTS
 # The flow include may set any of these first.
@@ -51,7 +54,7 @@ SIM_SOURCES = $(MACRO_MODELS) $(RTL_FILES)
 # the RTL's assertions see them unknown at the first clock edge. Its testbench is frozen, so the default
 # build runs the release 1.1 bench, whose patch drives them from the start.
 all: model-test eco1-model-test eco1-bench xprop eco1-xprop $(FLOW_FINAL) equiv eco1 eco1-equiv g1600-bench g1600 \
-	g1600-equiv compact compact-equiv spares spares-equiv
+	g1600-equiv compact compact-equiv spares spares-equiv eco2 eco2-equiv
 
 # MODEL
 # Exit 5 means that no test was collected, which fails like any other.
@@ -231,19 +234,21 @@ signoff/bumps.toml: scripts/bump_sources.py
 # SIGN-OFF
 # From a clean build, each configuration's layouts are rebuilt, then its whole sign-off run and its own
 # checks judge it. Only SIGNOFF PASS on a configuration, with every own check of its layout passing, signs
-# that design off. SIGNOFF_CONFIGS=ddm_demux_spares signs off the spare-cell base alone, and
+# that design off. SIGNOFF_CONFIGS=ddm_demux_eco2 signs off the metal-only fix alone, and
 # SIGNOFF_CONFIGS=ddm_demux release 1.0.
-SIGNOFF_CONFIGS ?= $(TOP)_eco1 $(TOP)_1600 $(TOP)_compact $(TOP)_spares
+SIGNOFF_CONFIGS ?= $(TOP)_eco1 $(TOP)_1600 $(TOP)_compact $(TOP)_spares $(TOP)_eco2
 SIGNOFF_CHECKS_$(TOP) = own-checks
 SIGNOFF_CHECKS_$(TOP)_eco1 = eco1-own-checks
 SIGNOFF_CHECKS_$(TOP)_1600 = g1600-own-checks
 SIGNOFF_CHECKS_$(TOP)_compact = compact-own-checks
 SIGNOFF_CHECKS_$(TOP)_spares = spares-own-checks
+SIGNOFF_CHECKS_$(TOP)_eco2 = eco2-own-checks
 SIGNOFF_LAYOUTS_$(TOP) = $(FLOW_FINAL)
 SIGNOFF_LAYOUTS_$(TOP)_eco1 = eco1
 SIGNOFF_LAYOUTS_$(TOP)_1600 = g1600
 SIGNOFF_LAYOUTS_$(TOP)_compact = eco1 compact
 SIGNOFF_LAYOUTS_$(TOP)_spares = eco1 compact spares
+SIGNOFF_LAYOUTS_$(TOP)_eco2 = eco1 compact spares eco2
 
 # Two sign-off runs side by side overran the machine's 47 GB while both checked their routing, and one
 # was killed, so the runs take turns.
@@ -259,6 +264,7 @@ signoff:
 		$(TOP)_1600) checks="$(SIGNOFF_CHECKS_$(TOP)_1600)" ;; \
 		$(TOP)_compact) checks="$(SIGNOFF_CHECKS_$(TOP)_compact)" ;; \
 		$(TOP)_spares) checks="$(SIGNOFF_CHECKS_$(TOP)_spares)" ;; \
+		$(TOP)_eco2) checks="$(SIGNOFF_CHECKS_$(TOP)_eco2)" ;; \
 		*) checks="" ;; \
 		esac; \
 		if [ -z "$$checks" ]; then \
@@ -290,8 +296,8 @@ ci:
 
 clean:
 	rm -rf $(FLOW_DIR) $(BUILD)/bench $(BUILD)/xprop $(BUILD)/lint $(BUILD)/gate $(BUILD)/equiv $(BUILD)/equiv-netlist \
-		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco1 $(BUILD)/signoff/$(TOP)_1600 $(BUILD)/signoff/$(TOP)_compact $(BUILD)/signoff/$(TOP)_spares \
-		$(BUILD)/signoff.log $(BUILD)/signoff-*.log $(BUILD)/own-checks-*.log $(ECO1) $(G1600) $(COMPACT) $(SPARES)
+		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco1 $(BUILD)/signoff/$(TOP)_1600 $(BUILD)/signoff/$(TOP)_compact $(BUILD)/signoff/$(TOP)_spares $(BUILD)/signoff/$(TOP)_eco2 \
+		$(BUILD)/signoff.log $(BUILD)/signoff-*.log $(BUILD)/own-checks-*.log $(ECO1) $(G1600) $(COMPACT) $(SPARES) $(ECO2)
 
 print-%:
 	@echo '$($*)'

@@ -11,6 +11,12 @@ proc verdict {item ok detail} {
     if {!$ok} { incr ::failures }
 }
 
+proc note {item detail} {
+    set line "note  $item: $detail"
+    puts $line
+    lappend ::verdicts $line
+}
+
 # A list of offenders, the first few by name.
 proc examples {items} {
     set shown [join [lrange $items 0 4] ", "]
@@ -30,6 +36,11 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
+proc reach_text {value} {
+    if {$value < 0} { return - }
+    format %.2f [um $value]
+}
+proc loads_text {count} { expr {$count == 1 ? "1 load" : "$count loads"} }
 proc at {x y} { format "(%.2f, %.2f)" [um $x] [um $y] }
 
 # BASE MIX
@@ -208,6 +219,100 @@ verdict mix [expr {[llength $cluster_names] && ![llength $mix_bad]}] \
 verdict fixed [expr {[llength $cluster_names] && ![llength $unfixed]}] \
     "spare logic and tie cells placed fixed[expr {[llength $unfixed] ? ", not fixed: [examples $unfixed]" : ""}]"
 
+# SPARES USED
+# A spare is taken when its output drives a load. A spare flop always feeds its chain, so it counts as taken
+# when its output reaches more than scan inputs and scan outputs, or when its D leaves the cluster's TIELO.
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Every load of a spare flop's output, through buffers and inverters, is a scan input or a scan output port.
+proc scan_only {net} {
+    set queue [list $net]
+    set seen {}
+    set strays {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {![string match scan_out* [$bterm getName]]} { lappend strays [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} continue
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master] && [output_of $inst] ne "NULL"} {
+                lappend queue [[output_of $inst] getNet]
+            } else {
+                lappend strays "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $strays
+}
+
+set used {}
+set used_clusters {}
+foreach cluster $cluster_names {
+    set low_net NULL
+    foreach cell [dict get $clusters $cluster] {
+        lassign $cell inst kind
+        if {$kind eq "tielo" && [output_of $inst] ne "NULL"} { set low_net [[output_of $inst] getNet] }
+    }
+    foreach cell [dict get $clusters $cluster] {
+        lassign $cell inst kind
+        if {$kind in {tiehi tielo}} continue
+        set output [output_of $inst]
+        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        set evidence {}
+        if {$kind in {flop ringflop}} {
+            set data [[$inst findITerm D] getNet]
+            if {$data ne $low_net} { lappend evidence "D on [expr {$data eq "NULL" ? "no net" : [$data getName]}]" }
+            set loads [llength [scan_only $net]]
+            if {$loads} { lappend evidence "QN reaches [loads_text $loads] off the chain" }
+        } elseif {$net ne "NULL"} {
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            if {$loads} { lappend evidence "[[$output getMTerm] getName] drives [$net getName], [loads_text $loads]" }
+        }
+        if {![llength $evidence]} continue
+        dict set used [$inst getName] [list $cluster $kind [join $evidence ", "]]
+        dict lappend used_clusters $cluster [$inst getName]
+    }
+}
+
+# The used set is checked and reported only on a fixed layout, or where a list of used spares is given.
+set fixed_layout [expr {[dict size $used] || [info exists ::env(SPARES_USED)]}]
+set used_kinds [lsort -unique [lmap {name entry} $used { lindex $entry 1 }]]
+set used_summary "[dict size $used] spares used in [dict size $used_clusters] clusters ([llength $used_kinds] kinds)"
+if {[info exists ::env(SPARES_USED)]} {
+    set list_file $::env(SPARES_USED)
+    if {[catch {open $list_file} handle]} {
+        verdict used 0 "$used_summary, and no readable list in SPARES_USED ($list_file)"
+    } else {
+        set listed {}
+        foreach line [split [read $handle] \n] {
+            if {[string trim $line] ne ""} { lappend listed [string trim $line] }
+        }
+        close $handle
+        set listed [lsort -unique $listed]
+        set not_used {}
+        foreach name $listed {
+            if {[dict exists $used $name]} continue
+            lappend not_used [expr {[$block findInst $name] eq "NULL" ? "$name (no such cell)" : $name}]
+        }
+        set not_listed [lmap name [dict keys $used] { expr {$name in $listed ? [continue] : $name} }]
+        verdict used [expr {![llength $not_used] && ![llength $not_listed]}] \
+            "$used_summary against [llength $listed] names in $list_file[expr {[llength $not_used] ? ", listed but not used: [examples $not_used]" : ""}][expr {[llength $not_listed] ? ", used but not listed: [examples $not_listed]" : ""}]"
+    }
+} elseif {$fixed_layout} {
+    verdict used 1 "$used_summary, found on the layout, with no list in SPARES_USED to compare"
+}
+
 # REACH
 # Cluster centres are binned at the reach distance. A cell's search widens ring by ring until no bin
 # further out can hold a nearer centre.
@@ -272,6 +377,93 @@ foreach name $regions {
         $name $cells [um $largest] [$inst getName] [at $x $y] $cluster $over $spare_reach]
 }
 if {$unplaced} { verdict reach 0 "$unplaced logic cells not placed" }
+
+# REACH OF WHAT IS LEFT
+# Logic cells are binned in 10 um tiles. A tile keeps only the targets that can be nearest to a point in it,
+# those no farther from the tile than the least distance from any target to the tile's farthest corner.
+proc reach_left {targets} {
+    foreach name $::regions { set stats($name) [list 0 -1 {} 0] }
+    foreach key [lsort [array names ::tiles]] {
+        lassign [split $key ,] i j
+        set x0 [expr {$i * $::tile}]
+        set x1 [expr {$x0 + $::tile}]
+        set y0 [expr {$j * $::tile}]
+        set y1 [expr {$y0 + $::tile}]
+        set bound -1
+        foreach {target u v} $targets {
+            set far [expr {max(abs($u - $x0), abs($u - $x1)) + max(abs($v - $y0), abs($v - $y1))}]
+            if {$bound < 0 || $far < $bound} { set bound $far }
+        }
+        set near {}
+        foreach {target u v} $targets {
+            if {max($x0 - $u, $u - $x1, 0) + max($y0 - $v, $v - $y1, 0) <= $bound} { lappend near $target $u $v }
+        }
+        foreach {inst x y name} $::tiles($key) {
+            lassign $stats($name) cells largest worst over
+            incr cells
+            set best -1
+            foreach {target u v} $near {
+                set distance [expr {abs($u - $x) + abs($v - $y)}]
+                if {$best < 0 || $distance < $best} {
+                    set best $distance
+                    set found $target
+                }
+            }
+            if {$best > $largest} {
+                set largest $best
+                set worst [list $inst $x $y $found]
+            }
+            if {$best < 0 || $best > $::reach} { incr over }
+            set stats($name) [list $cells $largest $worst $over]
+        }
+    }
+    array get stats
+}
+
+set spare_kinds [lmap kind $kinds { expr {$kind in {tiehi tielo} ? [continue] : $kind} }]
+if {$fixed_layout} {
+    set tile [expr {round(10.0 * $dbu)}]
+    foreach {inst x y} $logic {
+        lappend tiles([expr {$x / $tile}],[expr {$y / $tile}]) $inst $x $y [region_of $x $y]
+    }
+
+    # Nearest cluster with an unused spare, against the reach limit
+    set open_clusters {}
+    foreach cluster $cluster_names {
+        set left_in($cluster) 0
+        foreach cell [dict get $clusters $cluster] {
+            lassign $cell inst kind
+            if {$kind ni {tiehi tielo} && ![dict exists $used [$inst getName]]} { incr left_in($cluster) }
+        }
+        if {$left_in($cluster)} { lappend open_clusters $cluster {*}$place($cluster) }
+    }
+    array set left_stats [reach_left $open_clusters]
+    foreach name $regions {
+        lassign $left_stats($name) cells largest worst over
+        if {!$cells} continue
+        if {$largest < 0} {
+            verdict reach_left 0 "$name, $cells logic cells and no cluster with an unused spare to reach"
+            continue
+        }
+        lassign $worst inst x y cluster
+        verdict reach_left [expr {$over == 0}] [format "%s, %d logic cells, largest %.2f um to a cluster with an unused spare (%s at %s to %s), %d over %.0f um" \
+            $name $cells [um $largest] [$inst getName] [at $x $y] $cluster $over $spare_reach]
+    }
+
+    # Nearest unused spare of each kind, for information
+    foreach kind $spare_kinds {
+        set targets {}
+        foreach cluster $cluster_names {
+            foreach cell [dict get $clusters $cluster] {
+                lassign $cell inst cell_kind
+                if {$cell_kind ne $kind || [dict exists $used [$inst getName]]} continue
+                set box [$inst getBBox]
+                lappend targets [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        set kind_reach($kind) [reach_left $targets]
+    }
+}
 
 # CLOCK AND SCAN ENABLE SOURCES
 # The input port that a net comes from through buffers, inverters and clock gates, with the clock gate
@@ -342,14 +534,33 @@ if {![llength $ring_registers] || ![llength $ring_clusters]} {
             [expr {[llength $cluster_far] ? ", clusters too far: [examples $cluster_far]" : ""}]]
 }
 
-# TIES
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
+# Ring registers to the nearest unused ring_clk spare flop, for information
+if {$fixed_layout} {
+    set ring_left {}
+    foreach cluster $ring_clusters {
+        foreach cell [dict get $clusters $cluster] {
+            lassign $cell inst kind
+            if {$kind ne "ringflop" || [dict exists $used [$inst getName]]} continue
+            set box [$inst getBBox]
+            lappend ring_left [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
     }
-    return NULL
+    set ring_left_worst -1
+    set ring_left_over 0
+    foreach {inst x y} $ring_registers {
+        set best -1
+        foreach {u v} $ring_left {
+            set distance [expr {abs($u - $x) + abs($v - $y)}]
+            if {$best < 0 || $distance < $best} { set best $distance }
+        }
+        if {$best < 0 || $best > $ring_reach} { incr ring_left_over }
+        set ring_left_worst [expr {max($ring_left_worst, $best)}]
+    }
+    set ring_left_text [format "The %d ring registers lie within %s um of an unused ring_clk spare flop (%d left), %d of them over %.0f um." \
+        [expr {[llength $ring_registers] / 3}] [reach_text $ring_left_worst] [expr {[llength $ring_left] / 2}] $ring_left_over $spare_ring_reach]
 }
 
+# TIES
 set tie_bad {}
 set load_bad {}
 set tie_loads {}
@@ -368,6 +579,7 @@ foreach cluster $cluster_names {
     foreach cell [dict get $clusters $cluster] {
         lassign $cell inst kind
         if {$kind in {tiehi tielo} || (![dict exists $tie_of $kind] && $kind ne "ringflop")} continue
+        if {[dict exists $used [$inst getName]]} continue
         if {$kind in {flop ringflop}} {
             set pins [list [$inst findITerm D]]
             set tie low
@@ -390,7 +602,9 @@ foreach cluster $cluster_names {
         }
     }
 }
+# A tie whose every load was taken by the fix is kept, since it is dont_touch, and only noted.
 set tie_report {}
+set tie_idle {}
 foreach tie $tie_cells {
     lassign $tie cluster inst net
     set loads 0
@@ -402,7 +616,11 @@ foreach tie $tie_cells {
             if {[regexp {^spare_[^_]+_([^_]+)_\d+$} [[$iterm getInst] getName] -> kind]} { dict set driven $kind 1 }
         }
     }
-    if {$loads < 1 || $loads > $tie_load_max} { lappend load_bad "[$inst getName] drives $loads inputs" }
+    if {$loads < 1 && [dict exists $used_clusters $cluster]} {
+        lappend tie_idle [$inst getName]
+    } elseif {$loads < 1 || $loads > $tie_load_max} {
+        lappend load_bad "[$inst getName] drives $loads inputs"
+    }
     lappend tie_loads $loads
     set driven_kinds {}
     foreach kind $kinds {
@@ -412,42 +630,18 @@ foreach tie $tie_cells {
 }
 set load_range [expr {[llength $tie_loads] ? " driving [tcl::mathfunc::min {*}$tie_loads] to [tcl::mathfunc::max {*}$tie_loads] inputs" : ""}]
 set tie_bad [concat $load_bad $tie_bad]
+set exempt [expr {$fixed_layout ? ", inputs of the [dict size $used] used spares exempt" : ""}]
 verdict ties [expr {$inputs_tied && [llength $tie_cells] && ![llength $tie_bad]}] \
-    "$inputs_tied spare inputs and flop D pins on their own cluster's tie net (NAND, AOI, XNOR high, the rest low), [llength $tie_cells] tie cells$load_range, at most $tie_load_max[expr {[llength $tie_bad] ? ", wrong: [examples $tie_bad]" : ""}]"
+    "$inputs_tied spare inputs and flop D pins on their own cluster's tie net (NAND, AOI, XNOR high, the rest low)$exempt, [llength $tie_cells] tie cells$load_range, at most $tie_load_max[expr {[llength $tie_bad] ? ", wrong: [examples $tie_bad]" : ""}]"
+foreach name $tie_idle { note ties "$name drives no input after the fix took its loads, and is kept (dont_touch)" }
 
 # OPEN OUTPUTS
-# Every load of a spare flop's output, through buffers and inverters, is a scan input or a scan output port.
-proc scan_only {net} {
-    set queue [list $net]
-    set seen {}
-    set strays {}
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {$net eq "NULL" || [dict exists $seen $net]} continue
-        dict set seen $net 1
-        foreach bterm [$net getBTerms] {
-            if {![string match scan_out* [$bterm getName]]} { lappend strays [$bterm getName] }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} continue
-            if {[regexp {^(BUF|HB|INV|CKINV)} $master] && [output_of $inst] ne "NULL"} {
-                lappend queue [[output_of $inst] getNet]
-            } else {
-                lappend strays "[$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $strays
-}
-
 set open_bad {}
 set outputs 0
 foreach cluster $cluster_names {
     foreach cell [dict get $clusters $cluster] {
         lassign $cell inst kind
+        if {[dict exists $used [$inst getName]]} continue
         set output [output_of $inst]
         if {$output eq "NULL"} {
             lappend open_bad "[$inst getName] has no output"
@@ -472,8 +666,9 @@ foreach cluster $cluster_names {
         }
     }
 }
+set exempt [expr {$fixed_layout ? ", outputs of the [dict size $used] used spares exempt" : ""}]
 verdict open_outputs [expr {$outputs && ![llength $open_bad]}] \
-    "$outputs spare outputs: logic open, ties on their own cluster's spare inputs only, flops on scan inputs or scan outputs only[expr {[llength $open_bad] ? ", wrong: [examples $open_bad]" : ""}]"
+    "$outputs spare outputs: logic open, ties on their own cluster's spare inputs only, flops on scan inputs or scan outputs only$exempt[expr {[llength $open_bad] ? ", wrong: [examples $open_bad]" : ""}]"
 
 # CHAINS
 # A chain is walked from its scan input through the scan inputs that each flop output reaches.
@@ -655,6 +850,68 @@ if {[info exists ::env(SPARES_REPORT_DIR)]} {
         lappend rst_region_rows [list $name $cells $count $rings [lindex $where 0] $over]
     }
 
+    # Spares used and left
+    if {$fixed_layout} {
+        set used_rows [list {cell kind cluster region "taken by"}]
+        foreach name [lsort [dict keys $used]] {
+            lassign [dict get $used $name] cluster kind evidence
+            lappend used_rows [list $name $kind $cluster $region($cluster) $evidence]
+        }
+
+        set used_cluster_rows [list [concat cluster region $spare_kinds total cells]]
+        foreach kind $spare_kinds { set used_total($kind) 0 }
+        foreach cluster [lsort [dict keys $used_clusters]] {
+            set names [lsort [dict get $used_clusters $cluster]]
+            set row [list $cluster $region($cluster)]
+            foreach kind $spare_kinds {
+                set count 0
+                foreach name $names {
+                    if {[lindex [dict get $used $name] 1] eq $kind} { incr count }
+                }
+                lappend row $count
+                incr used_total($kind) $count
+            }
+            lappend used_cluster_rows [concat $row [llength $names] [list [join $names " "]]]
+        }
+        lappend used_cluster_rows [concat all - [lmap kind $spare_kinds { set used_total($kind) }] [dict size $used] -]
+
+        set left_rows [list {kind master total used left}]
+        set spare_total 0
+        foreach kind $spare_kinds {
+            set master [expr {$kind eq "ringflop" ? $ring_flop_master : [lindex [dict get $mix $kind] 0]}]
+            lappend left_rows [list $kind $master $kind_total($kind) $used_total($kind) [expr {$kind_total($kind) - $used_total($kind)}]]
+            incr spare_total $kind_total($kind)
+        }
+        set spare_left [expr {$spare_total - [dict size $used]}]
+        lappend left_rows [list all - $spare_total [dict size $used] $spare_left]
+        set tie_total [expr {$spare_count - $spare_total}]
+
+        set left_region_rows [list [concat [list region "logic cells" "clusters left" "cluster (um)" $over_label] $spare_kinds]]
+        set all_cells 0
+        set all_over 0
+        foreach column [concat cluster $spare_kinds] { set all_largest($column) -1 }
+        foreach name $regions {
+            lassign $left_stats($name) cells largest worst over
+            if {!$cells} continue
+            set open 0
+            foreach cluster $cluster_names {
+                if {$region($cluster) eq $name && $left_in($cluster)} { incr open }
+            }
+            set row [list $name $cells $open [reach_text $largest] $over]
+            set all_largest(cluster) [expr {max($all_largest(cluster), $largest)}]
+            foreach kind $spare_kinds {
+                set kind_largest [lindex [dict get $kind_reach($kind) $name] 1]
+                lappend row [reach_text $kind_largest]
+                set all_largest($kind) [expr {max($all_largest($kind), $kind_largest)}]
+            }
+            lappend left_region_rows $row
+            incr all_cells $cells
+            incr all_over $over
+        }
+        lappend left_region_rows [concat [list all $all_cells [expr {[llength $open_clusters] / 3}] \
+            [reach_text $all_largest(cluster)] $all_over] [lmap kind $spare_kinds { reach_text $all_largest($kind) }]]
+    }
+
     set handle [open [file join $folder spare_report.txt] w]
     puts $handle $generated
     puts $handle ""
@@ -668,6 +925,15 @@ if {[info exists ::env(SPARES_REPORT_DIR)]} {
     puts $handle "\nSPARE FLOPS\n[table [concat [list {flop kind clock "clock gate" chain position}] $flop_report]]"
     puts $handle "chain lengths: $lengths"
     puts $handle "\nREACH BY REGION\n[table $region_rows]"
+    if {$fixed_layout} {
+        puts $handle "\nSPARES USED\n[table $used_rows]"
+        puts $handle "\nSPARES USED BY CLUSTER AND KIND\n[table $used_cluster_rows]"
+        puts $handle "\nSPARES LEFT BY KIND\n[table $left_rows]"
+        puts $handle "$spare_left of $spare_total spare cells left, beside $tie_total tie cells"
+        puts $handle "\nREACH OF WHAT IS LEFT BY REGION\n[table $left_region_rows]"
+        puts $handle [format "Largest distance from a logic cell to the nearest cluster with an unused spare (at most %.0f um), and to the nearest unused spare of each kind, in um." $spare_reach]
+        puts $handle $ring_left_text
+    }
     puts $handle "\nCHECK\n[join $verdicts \n]"
     puts $handle "spare_report: $failures failed"
     close $handle
@@ -679,6 +945,15 @@ if {[info exists ::env(SPARES_REPORT_DIR)]} {
     puts $handle "\n[table $rst_region_rows 1]\n"
     puts $handle "[table $total_rows 1]\n"
     puts $handle [table $rst_rows 1]
+    if {$fixed_layout} {
+        puts $handle [format "\nThe fix uses %d spares in %d clusters. Of the %d spare cells, %d are left, beside the %d tie cells." \
+            [dict size $used] [dict size $used_clusters] $spare_total $spare_left $tie_total]
+        puts $handle "\n[table $used_cluster_rows 1]\n"
+        puts $handle "[table $left_rows 1]\n"
+        puts $handle "The reach of what is left is the largest distance (um) from a logic cell to the nearest cluster that keeps an unused spare, and to the nearest unused spare of each kind.\n"
+        puts $handle [table $left_region_rows 1]
+        puts $handle "\n$ring_left_text"
+    }
     close $handle
 }
 
