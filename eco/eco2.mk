@@ -136,11 +136,16 @@ eco2-equiv: $(ECO2_PAIRED) $(ECO2_SYNTH_NETLIST) $(ECO2_DESIGN)
 eco2-equiv-swapped: $(ECO2_SWAPPED) $(ECO2_SYNTH_NETLIST) $(ECO2_DESIGN)
 	$(equiv-recipe)
 
+# Only a difference found counts here: a proof that ends without an answer fails this check too.
 eco2-equiv-bad:
 	@if $(MAKE) --no-print-directory eco2-equiv-swapped; then \
 		echo "eco2-equiv-bad: FAIL, the proof passed with a connection of the change table swapped"; exit 1; \
 	fi; \
-	echo "eco2-equiv-bad: the proof failed with a connection of the change table swapped, as it must"
+	if ! grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO2)/equiv-swapped/run.log; then \
+		echo "eco2-equiv-bad: FAIL, the proof with a connection swapped ended without finding the difference"; exit 1; \
+	fi; \
+	grep -m 1 'Found difference for' $(ECO2)/equiv-swapped/run.log | sed 's/.*Found/Found/'; \
+	echo "eco2-equiv-bad: the proof found the difference with a connection of the change table swapped, as it must"
 
 # FLOORPLAN, SCAN AND THRESHOLD VOLTAGES
 # Release 1.3's floorplan and pin checks, since the fix keeps release 1.4's die, pins and cells.
