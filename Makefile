@@ -22,7 +22,7 @@ include flow/compact/handoff.mk
 include flow/spares/spares.mk
 include flow/spares/handoff.mk
 include eco/eco2.mk
--include eco/eco2_bench.mk
+include eco/eco2_bench.mk
 include flow/eco2/handoff.mk
 
 # FLOW RESULTS
