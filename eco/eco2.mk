@@ -81,29 +81,38 @@ $(ECO2_NETLIST): $(ECO2_FINAL_DEF) scripts/def_netlist.tcl
 
 # TIMING BEFORE AND AFTER
 # Worst setup and hold of release 1.4 and of the fix, and the paths of the change, each mode and corner in a
-# session of its own on freshly extracted wires.
-.PHONY: eco2-timing
+# session of its own: the routed layouts on freshly extracted wires (eco2-timing), and the change as the fix
+# stage connected it, before its route, beside release 1.4 on wires estimated from the placement
+# (eco2-timing-connected). Arguments: the two layouts' databases and the stage names.
+define eco2-timing-recipe
+@mkdir -p $(ECO2_REPORTS)/timing $(ECO2_LOGS)
+@for layout in $(3) $(4); do for mode in func shift; do for corner in SS FF; do \
+	if [ $$layout = $(3) ]; then database=$(1); table=""; \
+	else database=$(2); table=TIMING_TABLE=$(ECO2_REPORTS)/change_table.txt; fi; \
+	sdc=$$([ $$mode = func ] && echo "$(ECO2_SDC)" || echo $(SHIFT_SDC)); \
+	env FLOW_RESULTS=$(ECO2_RESULTS) FLOW_REPORTS=$(ECO2_REPORTS)/timing FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) \
+		FLOW_SDC=$(FUNC_SDC) TIMING_STAGE=$$layout TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_DB=$$database \
+		TIMING_SDC="$$sdc" $$table $(5) $(PNR_RUN) flow/eco2/timing.tcl \
+		> $(ECO2_LOGS)/timing_$${layout}_$${mode}_$$corner.log 2>&1 & \
+done; done; done; \
+wait; \
+status=0; \
+for layout in $(3) $(4); do for mode in func shift; do for corner in SS FF; do \
+	grep '^timing:' $(ECO2_LOGS)/timing_$${layout}_$${mode}_$$corner.log \
+		|| { echo "eco2-timing: the $$layout $$mode $$corner session failed"; status=1; }; \
+done; done; done; \
+exit $$status
+endef
 
-eco2-timing: PNR_THREADS = 2
+.PHONY: eco2-timing eco2-timing-connected
+
+eco2-timing eco2-timing-connected: PNR_THREADS = 2
 
 eco2-timing: $(ECO2_RESULTS)/final.odb flow/eco2/timing.tcl
-	@mkdir -p $(ECO2_REPORTS)/timing $(ECO2_LOGS)
-	@for layout in release_1.4 eco2; do for mode in func shift; do for corner in SS FF; do \
-		if [ $$layout = release_1.4 ]; then database=$(SPARES_RESULTS)/final.odb; table=""; \
-		else database=$(ECO2_RESULTS)/final.odb; table=TIMING_TABLE=$(ECO2_REPORTS)/change_table.txt; fi; \
-		sdc=$$([ $$mode = func ] && echo "$(ECO2_SDC)" || echo $(SHIFT_SDC)); \
-		env FLOW_RESULTS=$(ECO2_RESULTS) FLOW_REPORTS=$(ECO2_REPORTS)/timing FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) \
-			FLOW_SDC=$(FUNC_SDC) TIMING_STAGE=$$layout TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_DB=$$database \
-			TIMING_SDC="$$sdc" $$table $(PNR_RUN) flow/eco2/timing.tcl \
-			> $(ECO2_LOGS)/timing_$${layout}_$${mode}_$$corner.log 2>&1 & \
-	done; done; done; \
-	wait; \
-	status=0; \
-	for layout in release_1.4 eco2; do for mode in func shift; do for corner in SS FF; do \
-		grep '^timing:' $(ECO2_LOGS)/timing_$${layout}_$${mode}_$$corner.log \
-			|| { echo "eco2-timing: the $$layout $$mode $$corner session failed"; status=1; }; \
-	done; done; done; \
-	exit $$status
+	$(call eco2-timing-recipe,$(SPARES_RESULTS)/final.odb,$(ECO2_RESULTS)/final.odb,release_1.4,eco2,)
+
+eco2-timing-connected: $(ECO2_RESULTS)/final.odb flow/eco2/timing.tcl
+	$(call eco2-timing-recipe,$(SPARES_RESULTS)/final.odb,$(ECO2_RESULTS)/7_1_connected.odb,release_1.4_placed,eco2_connected,TIMING_ESTIMATE=1)
 
 # EQUIVALENCE
 # The fixed netlist against the patched RTL. The three spare flops that the fix takes keep their spare names

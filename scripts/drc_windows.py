@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--macro-size", nargs=2, type=float, default=(33.25, 84.0), metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--box", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                         help="an area in um, such as an ECO's cells, whose windows must all be judged")
+    parser.add_argument("--windows", help="a file of windows, a column and a row a line, that must all be judged")
     args = parser.parse_args()
 
     width = args.die[0] / args.grid[0]
@@ -121,6 +122,22 @@ def main():
                   for row in range(int(y0 // height), int(y1 // height) + 1)]
         missed = [window for window in inside if window not in seen]
         print(f"box {x0} {y0} {x1} {y1}: windows {inside}, {len(inside) - len(missed)} judged"
+              + (f", not judged {missed}" if missed else ""))
+        failed = failed or bool(missed)
+    if args.windows:
+        listed = []
+        with open(args.windows) as lines:
+            for line in lines:
+                fields = line.split()
+                if len(fields) < 2:
+                    print(f"{args.windows}: unreadable line {line.rstrip()!r}")
+                    sys.exit(1)
+                listed.append((int(fields[0]), int(fields[1])))
+        if not listed:
+            print(f"{args.windows}: no windows")
+            sys.exit(1)
+        missed = [window for window in listed if window not in seen]
+        print(f"{args.windows}: {len(listed) - len(missed)} of {len(listed)} windows judged"
               + (f", not judged {missed}" if missed else ""))
         failed = failed or bool(missed)
     sys.exit(1 if failed else 0)

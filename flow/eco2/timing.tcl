@@ -11,10 +11,17 @@ read_db $::env(TIMING_DB)
 foreach sdc $::env(TIMING_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 source $rc_file
-extract_parasitics -ext_model_file $extraction_rules
-set spef $reports/${stage}_${mode}_$corner.spef
-write_spef $spef
-read_spef $spef
+
+# The connected change has no wires yet, so that stage and release 1.4 beside it are timed on wires
+# estimated from the placement; the routed layouts on extracted wires.
+if {[info exists ::env(TIMING_ESTIMATE)]} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $extraction_rules
+    set spef $reports/${stage}_${mode}_$corner.spef
+    write_spef $spef
+    read_spef $spef
+}
 
 # WORST SLACK
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
