@@ -417,3 +417,97 @@ plan, and none eases a requirement of the released designs.
      - the count of each cell kind per cluster, ties included, in the
        spare report of the final layout (``make spares-report``) and the
        tie items of the spare check
+
+Review of the metal-only fix
+----------------------------
+
+The plan for the metal-only fix (release 1.5) was reviewed against the
+requirements and the whole plan, with its section on the fix under review.
+Two serious, two moderate and one minor fault held. Each is fixed in the
+fix's plan, and none eases a requirement of the released designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``DROPPED`` holds 0xFFFF and ``FLAGS[3]`` was read as 0. A dropped
+       candidate sets ``loss_pending``, the next fill loads the snapshot and
+       clears ``loss_pending``, and a ring reset then clears the ring bit
+       after the copy or cuts the transfer before it. A core reset between
+       fill and copy does the same, and it also flushes candidates and
+       tiles uncounted. The next read returns 0 after a loss.
+     - serious
+     - A core reset sets ``loss_pending`` and a ring reset sets the ring
+       side's ``new_losses``, so the first ``FLAGS`` read after either
+       reset returns bit 3 = 1.
+     - ``new_losses`` (each reset alone in every cycle of a status
+       transfer with a loss in flight, and in mid-traffic, the next
+       read-and-clear returning 1); the four-state check of the fixed
+       netlist (``make eco2-xprop``), whose first read-and-clear after
+       reset returns 1
+   * - M2
+     - The monitor read 0, a loss sets the bit, and configuration software
+       then reads ``FLAGS`` for ``pattern_refused`` or a register dump
+       reads it. A clear on every read takes the bit, and the monitor's
+       next read returns 0 with ``DROPPED`` at 0xFFFF.
+     - serious
+     - Only a ``FLAGS`` read frame whose data bit 3 is set clears the
+       bit. The specification says which read clears, and that a clearing
+       frame lost further along the ring loses the bit.
+     - ``new_losses`` (a plain ``FLAGS`` read between a loss and a
+       read-and-clear, two read-and-clears back to back); the hand-made
+       mutant in which every ``FLAGS`` read clears
+       (``make eco2-bench-bad``)
+   * - M3
+     - In the fixed layout the three new registers are spare flops named
+       ``spare_<cluster>_<cell><n>``, so a proof can leave them unpaired and
+       pass without comparing the new logic, as release 1.4's unused
+       spares stand unpaired. The release's status copy exception names
+       ``u_cfg_cdc.snapshot*``, so the new spare-to-spare crossing would be
+       timed as a ``core_clk`` to ``ring_clk`` path.
+     - moderate
+     - The change table names the register that each spare flop becomes,
+       and the proofs pair all three. The fix adds its own constraint file
+       (``flow/constraints/func_eco2.sdc``) with the status copy's
+       exception for the new pair by name.
+     - sign-off's equivalence and the project's proof
+       (``make eco2-equiv``), which fails with one connection of the table
+       swapped (``make eco2-equiv-bad``); the fix's timing report of the
+       new crossing (``make eco2-timing``)
+   * - M4
+     - Signals use M1 to M7 and their vias V1 to V6, while V7 joins M7 to
+       the M8 grid. With M1 to M7 and V1 to V7 free to change,
+       ``base_layers`` compares only M8, M9, V8 and V9, and a route that
+       trims an M6 strap, an M1 rail or a V7 stack passes.
+     - moderate
+     - The route's changed layers are stated with the mask count (M1 to
+       M7 and V1 to V6, 13 masks), V7, M8, V8 and M9 are held by sign-off,
+       and the project's own check holds the VDD and VSS wiring on every
+       layer to release 1.4's.
+     - the supply wiring check (``make eco2-grid``), which fails with one
+       M5 strap of VDD removed (``make eco2-grid-bad``); sign-off's frozen
+       check, whose ``layers`` list holds the layers named in it, so it
+       names V7, M8, V8 and M9, the complement of the 13 layers that the
+       route changed
+   * - M5
+     - The plan asked for all three new flops known after reset, but the
+       snapshot field has no reset and its hold loop keeps X until the
+       first fill.
+     - minor
+     - ``loss_pending`` and the ring bit are known after reset (both set),
+       the snapshot field from the first fill, and ``FLAGS[3]`` on every
+       read.
+     - the four-state check of the fixed netlist (``make eco2-xprop``),
+       which fails when the ``loss_pending`` flop takes its D from the
+       cluster's TIELO (``make eco2-xprop-bad``)
+
+The reviewer also recounted the ring side's gates: a decode of the
+read-and-clear frame from the ring input pins takes about ten gates, so the
+fix is about 25 to 30 gates over four or five clusters. The layout took 21
+gates and 3 flops from 10 clusters.

@@ -45,6 +45,14 @@ release  what changed for the integrator
          (Compact derivative). It is built with ``make compact``, and its
          views carry its name (``make compact-handoff``, in
          ``build/compact/handoff``).
+1.4      The spare-cell base: release 1.3 laid out again in its die with
+         clusters of spare cells, with release 1.3's function, pins and mean
+         clock arrivals (Spare-cell base). Its views carry its name
+         (``make spares-handoff``).
+1.5      A metal-only fix on release 1.4. ``FLAGS`` bit 3 (``new_losses``)
+         shows losses since the last read of ``FLAGS`` with data bit 3 set,
+         and either reset sets it. Cells, pins, clock tree and the ``ID``
+         register are release 1.4's (Metal-only fix).
 =======  =========================================================================
 
 Release 1.2
@@ -413,6 +421,9 @@ What the chip must do after each:
 * While ``ring_rst_n`` is low, and up to the second ``ring_clk`` edge after
   it rises, no frame passes this node, so the ring is cut for all nodes
   behind it.
+* From release 1.5 either reset sets ``FLAGS`` bit 3, so the monitor's first
+  read-and-clear after a ring reset returns 1, and after a core reset once
+  the status has crossed (Metal-only fix).
 * After both resets the block is in its power-up state and needs the whole
   configuration and a commit. The two pins may be released in either order,
   because each side's view of the other's handshake signal starts busy and a
@@ -879,6 +890,68 @@ router's static grid analysis on the final layout with the cells scaled to
 sign-off's cell power, and its larger figure, 2.36% on VSS, leaves 4.5 mV
 of the limit. Power and drop are estimates, since they rest on the SRAM's
 typical view.
+
+Metal-only fix
+--------------
+
+Release 1.5 adds one status bit to release 1.4, ``FLAGS`` bit 3
+(``new_losses``), with new metal masks only. It is an ECO on release 1.4's
+routed database, and spare cells of release 1.4 carry the new logic. Every
+cell stays where release 1.4 placed it, so release 1.5 drops into release
+1.4's place with nothing to change at the chip. These are release 1.4's:
+
+* the die, the cells and their places, and the bump array;
+* the pins to the shape, their order and the pin table;
+* the clock tree and the mean ``core_clk`` arrivals (Spare-cell base, Clock
+  arrivals);
+* the ports, port budgets, loads, scan chains and every register but
+  ``FLAGS``.
+
+==========================  ==================================================
+item                        release 1.5
+==========================  ==================================================
+layers changed, masks       M1 to M7 and V1 to V6: 13 masks (``eco2-a3``)
+spare cells, nets routed    24 spares from 10 clusters, 66 nets routed again
+setup at SS, hold at FF     +6.7 ps and +3.0 ps (so-e1; release 1.4: +8.6 and +3.0)
+sign-off                    ``ddm_demux_eco2``
+==========================  ==================================================
+
+Loss flag for software
+~~~~~~~~~~~~~~~~~~~~~~
+
+Once ``DROPPED`` or ``FRAME_ERRORS`` holds 0xFFFF, comparing it with the last
+reading no longer shows whether losses go on. ``FLAGS`` bit 3 does. It reads
+1 when a candidate or a tile may have been lost since the last
+read-and-clear, whether the counters could count it or not. Only a read of
+``FLAGS`` with data bit 3 set clears it (*Mayhaw-DDM interface*, Register
+ring, New losses).
+
+* The health monitor reads ``FLAGS`` with data bit 3 set (frame
+  0x9034_0008) once a radar frame, and takes bit 3 = 1 as "losses since the
+  last such read". It can go on comparing the counters while they are below
+  0xFFFF.
+* Configuration software and register dumps keep reading ``FLAGS`` with data
+  bit 3 = 0 (frame 0x9034_0000), which leaves the bit for the monitor. Only
+  the monitor should send the read-and-clear.
+* The first read-and-clear after any reset returns 1, after a core reset
+  once the status has crossed. A reset can lose candidates, tiles or a
+  status transfer without counting them, so the monitor should report that 1
+  like any other.
+* The block clears the bit as it forwards the read-and-clear. If the frame
+  is then lost further along the ring, the 1 never reaches the monitor and
+  that loss goes unreported, while a frame lost before this block clears
+  nothing. A monitor whose read does not come back should therefore count
+  it as a possible loss.
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ID`` register reads 0xDD01 in every release. The chip's revision
+register, outside this block, tells release 1.5 from release 1.4. Release
+1.4 and earlier ignore the data field of a read frame and read ``FLAGS``
+bit 3 as 0 always, while release 1.5 reads it as 1 after a reset until the
+first read-and-clear. The monitor can therefore send the same frame to
+every release.
 
 Known limits and estimates
 --------------------------

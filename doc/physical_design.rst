@@ -1084,6 +1084,149 @@ timer fell from 18.8 to 2.1 ps, with more of the repair spent in SLVT.
 Power and drop are given with the sign-off figures in the integration
 notes.
 
+Metal-only fix
+--------------
+
+Release 1.5 adds ``FLAGS[3]`` (``new_losses``) to release 1.4 with new
+metal only: every cell, fill cell and clock tree cell stays where release
+1.4 put it, and release 1.4's spare cells carry the new logic. ``make eco2``
+draws it in ``build/eco2``, and sign-off judges it as ``ddm_demux_eco2``
+(``signoff/ddm_demux_eco2.toml``) against release 1.4's final layout, with
+``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and
+``base_layers`` kept. The record *Metal-only fix: new losses flag on the
+spare-cell base* gives the attempts.
+
+Fix stage
+~~~~~~~~~
+
+The fix stage (``flow/eco2/fix.tcl``) works on release 1.4's routed
+database and refuses any other start: the digest of the start's final DEF
+must be release 1.4's (``spares-a8``). It reads the gate-level change from
+``flow/eco2/change.tcl``, a table of 21 gates and 3 flops, each with its
+kind and pins, and finds the nets of release 1.4 that the change joins by
+query:
+
+* the loss events, at the QN pins of ``u_cfg_cdc.events_q[2]`` and
+  ``[1]``;
+* ``status_fill``, at the enable of the snapshot's clock gate, and
+  ``status_load``, at the enable of the ring node's status gate (which
+  also opens on the ring reset, a term that the ring bit's next state ORs
+  in anyway);
+* the ring inputs, after their input buffers;
+* the old next state of ``ring_out_data[3]``, whose flop takes the new
+  one;
+* each reset as the active-low net of its tree whose driver lies nearest
+  the gate that takes it.
+
+Each gate takes the free spare of its kind nearest the mean place of what
+it joins, its inputs leave the cluster's ties, and only the changed nets
+lose their wires. The router then routes those nets in its incremental
+mode. No cell is placed, sized or buffered, and the stage fails if any
+cell's master, place or orientation differs from release 1.4's. The stage
+writes the change table with the spares taken (``change_table.txt``), and
+the lists of cells and nets that the picture and the route comparison read.
+
+Change
+~~~~~~
+
+The change is 21 gates and 3 flops. On the core side, ``loss_any`` is the
+NAND of the two event flops' and ``loss_pending``'s complements, and two
+OAI22 cells make the next states of ``loss_pending`` (the reset, the fill
+and ``loss_any``) and of the snapshot field (a hold loop through the
+field's own output while ``status_fill`` is low). On the ring side, eight
+gates decode a ``FLAGS`` read frame for this node from the 17 bits of
+``ring_in_valid`` and ``ring_in_data[31:16]``, a NAND3 adds data bit 3 for
+the clear, an AOI22 and a NAND2 make the ring bit's next state, and an
+OAI22 ORs the bit into the old next state of ``ring_out_data[3]``.
+
+======  =========================================  ==========
+side    spares taken (cluster)                     largest
+                                                   distance
+======  =========================================  ==========
+core    c029 and c030 in the middle channel:       15.0 um
+        2 flops, 2 OAI22, 1 NAND3, 3 INV
+ring    c008 and c009 in the north band, c069 and  28.5 um
+        c070 in the centre column: 4 NAND3,
+        4 NOR3, 1 NOR2, 1 NAND2
+ring    c054 and c055 in bank 4's channel, c073    60.6 um
+        and c088 in the centre column: the ring
+        flop, 3 INV, 1 OAI22, 1 AOI22, 1 NAND2
+======  =========================================  ==========
+
+The distance is from the mean place of what a spare joins to the spare.
+The ring flop is the far one, since only 17 clusters have a ``ring_clk``
+flop. The stage routes 64 nets: the 21 new ones and 43 of release 1.4
+whose pins changed, and the router moved 2 more to make way.
+
+
+Timing
+~~~~~~
+
+Timing by the flow's timer on extracted wires (``make eco2-timing``),
+each mode and corner in a session of its own, against release 1.4 timed
+the same way:
+
+===================  ===========  ===========  ==================
+figure (ps)          release 1.4  release 1.5  new paths
+===================  ===========  ===========  ==================
+func, setup SS       +6.6         +6.6         +169.9
+func, hold FF        +3.2         +3.2         +34.5
+shift, setup SS      +1,523.8     +1,523.7     +4,875.3
+shift, hold FF       +3.2         +3.2         +34.5
+===================  ===========  ===========  ==================
+
+The worst new core path runs from the core reset synchronizer into
+``loss_pending`` (+169.9 ps), and the cand_dropped event flop, 75 um from
+the core side's spares, reaches the snapshot field with +289.4 ps. The worst
+hold of the new paths is that of a spare flop's scan output into the next
+flop of its chain. The snapshot field's copy into the ring bit
+is held by the fix's exception (``flow/constraints/func_eco2.sdc``) to
+10,000 ps without clock latency, with +9,649 ps at SS, and has no hold
+check. With the change connected and before its route, on wires estimated from
+the placement, the new paths had +185.8 ps of setup at SS and +35.7 ps of
+hold at FF, and the worst of the die was that of release 1.4 timed the same
+way, in both modes (``make eco2-timing-connected``).
+
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The router changed wires and vias on M2 to M7 and V1 to V6, and the new
+VIA12 cells change M1 where their enclosures lie. So the fix needs 13 new
+masks, M1 to M7 and V1 to V6, and nothing on V7, M8 or M9. Sign-off's
+``[frozen]`` holds each layer that its ``layers`` list names to release
+1.4's wires, vias and fill, so the list names the layers that the fix must
+leave alone, V7, M8, V8 and M9. A trial with the 13 changed layers in the
+list failed on each of them, with 56 changes on M1 and 8 on M7. A route held to M2 to M4 (``eco2-a2``)
+did not save masks, since the router moved 50 other nets onto M5 to M7 to
+make way. The grid's rails, straps and via stacks on every layer equal
+release 1.4's shape by shape (``make eco2-grid``).
+
+
+Hand-off
+~~~~~~~~
+
+``make eco2-handoff`` writes release 1.5's views under the name
+``ddm_demux_eco2`` from the fixed layout, with the release's scripts. The
+functional constraint view is written from the release's file and the fix's
+file joined, and the rule checks that the view holds the fix's
+``set_max_delay`` and ``set_false_path`` on the snapshot's spare flop (it
+fails on a view without them, ``make eco2-handoff-bad``). The clock
+arrivals that the view's budgets count from are read with the release's file
+alone, which is sound because the fix's file holds exceptions only, and the
+rule refuses any other command in it. The pin table equals release 1.4's
+(``make eco2-pin-table``).
+
+Spares left
+~~~~~~~~~~~
+
+Of release 1.4's 1,907 spare logic cells and flops, 1,883 are left, and
+every cluster keeps some. Every placed logic cell lies within 19.41 um of a
+cluster with a free spare (the spare check, ``make eco2-spares-check``),
+and every ring register within 24.1 um of a free ``ring_clk`` flop. The
+nearest free NAND3 or NOR3 is now up to 37 um away in the north band and
+the centre column. No tie cell lost all its loads.
+
 Hierarchy
 ---------
 

@@ -84,6 +84,16 @@ drc-s-s1 to s9     sign-off, drc       n/a     n/a      n/a    n/a       0     n
 drc-c-s0 to s8     sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      signoff_6.rst
 ci-s1, stopped     CI, checks          n/a     n/a      n/a    0         0     n/a     n/a      signoff_6.rst
 ci-s2              CI, route           n/a     n/a      n/a    0         0     n/a     n/a      signoff_6.rst
+eco2-a1            fix, route          6.4     0.0      3.2    n/a       0     64,444  128,285  eco2_1.rst
+eco2-a2            fix, route          6.5     0.0      3.2    n/a       0     64,444  128,285  eco2_1.rst
+eco2-a3            fix, GDS            6.4     0.0      3.2    n/a       0     64,444  128,285  eco2_1.rst
+so-eq              sign-off, equiv     n/a     n/a      n/a    n/a       n/a   n/a     n/a      eco2_1.rst
+so-eq2             sign-off, equiv     n/a     n/a      n/a    n/a       n/a   n/a     n/a      eco2_1.rst
+so-eq3             sign-off, equiv     n/a     n/a      n/a    n/a       n/a   n/a     n/a      eco2_1.rst
+so-cfg             sign-off, frozen    n/a     n/a      n/a    n/a       n/a   n/a     n/a      eco2_1.rst
+drc-e-s2 to s13    sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      eco2_1.rst
+so-e1              sign-off, open      6.7     0.0      3.0    n/a       0     64,191  95,286   eco2_1.rst
+so-s14             sign-off, slack     8.6     0.0      3.0    n/a       n/a   n/a     n/a      eco2_1.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -151,6 +161,17 @@ timer and the insertion check only, and their hold, area and cells were not
 recorded. ``so-s0`` ran sign-off's structure, frozen, placement, grid,
 routing, power, ir, slack, clocks and electrical checks on ``spares-a4``,
 and failed on the clock pin slew.
+The ``eco2`` rows are the metal-only fix (release 1.5). Their worst and
+hold are the flow timer's on the whole die in the fix stage's session, and area
+and cells are release 1.4's, which the fix keeps. ``so-eq`` to ``so-eq3``
+ran sign-off's equivalence alone, on three syntheses of the patched copy,
+and each left the engine's multiplier undecided. ``so-cfg`` ran the size,
+structure, crossings, frozen and goals checks and failed frozen with the
+13 changed layers listed as held. The ``drc-e`` rows are draws of
+seeds 2, 3, 5, 6, 7, 9, 12 and 13 on ``eco2-a3``. ``so-e1`` is the signing
+run of release 1.5, open on equivalence, and ``so-s14`` the slack check
+alone on release 1.4 for comparison.
+
 ``style-1`` is ``make all`` from an empty build folder after the file
 headers were removed, which rebuilt releases 1.0 to 1.3 to their final DEF
 digests.

@@ -250,3 +250,29 @@ Closed at release 1.4
   2.16% on VDD and 2.36% on VSS (``make compact-drop``), below sign-off's
   2.49% and 2.47%.
 
+
+Open at release 1.5
+-------------------
+
+* Sign-off's equivalence of the fixed layout with the synthesis of the
+  patched copy leaves 141 of 25,008 registers undecided: the 140 bits of
+  the eight partial products of ``g_engine[0].u_hyp_engine.u_cmul`` and one
+  of ``u_out_comp.gen_rotator[0].u_cmul``. The fixed layout keeps release
+  1.3's synthesis of them, and the copy's synthesis builds them otherwise,
+  whether free or after release 1.3's choices (359 of 367 operators as
+  there). Five times the patience left the same 141. The item is in
+  ``signoff/pending``, so release 1.5 is open and its release bars were
+  not run (record *Metal-only fix: new losses flag on the spare-cell base*).
+* The project's equivalence proof of release 1.5 ends without an answer on
+  the fixed netlist and on the copy with one connection of the change
+  table swapped. Against release 1.4's RTL it finds the difference at
+  ``ring_out_data[3]``.
+* 18 of the 98 DRC windows that the fix's changed nets cross were never
+  drawn in 16 seeds; they lie over bank 4's and 5's SRAMs.
+* After a core reset alone, ``FLAGS[3]`` reads 1 only once the first status
+  transfer after the reset reaches the ring side, a few ring cycles later.
+* A read-and-clear of ``FLAGS`` that is lost further along the ring loses
+  the bit; the bench cannot make that case with one node.
+* Sign-off's ``[frozen]`` ``layers`` list holds the layers that it names,
+  the opposite of the plan's reading, so release 1.5's list names V7, M8,
+  V8 and M9 and the changed layers are stated from the route comparison.

@@ -60,6 +60,22 @@ ddm_demux_eco1,setup_slack_ns,0.016837
 ddm_demux_eco1,synth_cells,96246
 ddm_demux_eco1,timed_endpoints,109002
 ddm_demux_eco1,wire_length_um,1.36419e+06
+ddm_demux_eco2,bench_candidate_interval,288
+ddm_demux_eco2,bench_idle_latency,342
+ddm_demux_eco2,cell_area_um2,19502.6
+ddm_demux_eco2,core_area_um2,87340
+ddm_demux_eco2,die_area_um2,89616.8
+ddm_demux_eco2,die_aspect,2
+ddm_demux_eco2,excepted_endpoints,1242
+ddm_demux_eco2,exceptions,34
+ddm_demux_eco2,hold_slack_ns,0.003037
+ddm_demux_eco2,max_delays_ns,10.6667
+ddm_demux_eco2,period_ns,0.6667
+ddm_demux_eco2,power_mw,193.927
+ddm_demux_eco2,setup_slack_ns,0.006723
+ddm_demux_eco2,synth_cells,95286
+ddm_demux_eco2,timed_endpoints,109582
+ddm_demux_eco2,wire_length_um,1.368e+06
 ddm_demux_spares,bench_candidate_interval,288
 ddm_demux_spares,bench_idle_latency,342
 ddm_demux_spares,cell_area_um2,19502.6
