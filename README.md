@@ -9,7 +9,7 @@ fold compensated. It is one flat ASAP7 block with sixteen 256 x 256 SRAM
 macros, at 1.5 GHz (releases 1.0, 1.1, 1.3, 1.4 and 1.5) and 1.6 GHz
 (release 1.2).
 
-![Release 1.5 (eco2-a3): the placed cells, signal wiring and SRAM macros of release 1.4, with the 24 spare cells and 66 nets of the metal-only fix in yellow (power grid not drawn, highlights widened)](doc/layout.png)
+![Release 1.5 (eco2-a3): the placed cells, signal wiring and SRAM macros of release 1.4, with the 24 spare cells and the 64 nets that the metal-only fix connects in yellow (power grid not drawn, highlights widened)](doc/layout.png)
 
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst) (ports, registers, formats),
