@@ -47,6 +47,7 @@ ECO2_START_DEF = $(SPARES_FINAL_DEF)
 ECO2_FINAL_DEF = $(ECO2_RESULTS)/final.def
 ECO2_FINAL_GDS = $(ECO2_RESULTS)/final.gds
 ECO2_SDC = $(FUNC_SDC) flow/constraints/func_eco2.sdc
+ECO2_FUNC_SDC = $(ECO2)/constraints/func.sdc
 ECO2_ENV = FLOW_RESULTS=$(ECO2_RESULTS) FLOW_REPORTS=$(ECO2_REPORTS) FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) \
 	FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) ECO_START=$(ECO2_START) ECO_START_DEF=$(ECO2_START_DEF) \
 	ECO_SDC="$(ECO2_SDC)"

@@ -12,7 +12,6 @@ ECO2_WORK_ARRIVALS = $(foreach corner,SS FF,$(ECO2_VIEWS)/handoff_arrival_func_$
 # The functional mode reads the release's file and then the fix's. Both are joined into one file named
 # func.sdc, so that the mode keeps its name and the timing model reads the fix's exception too. The inner
 # make takes the list of files from this make, since it reads FUNC_SDC as the joined file.
-ECO2_FUNC_SDC = $(ECO2)/constraints/func.sdc
 ECO2_FUNC_SOURCES = $(ECO2_SDC)
 ECO2_FIX_SDC = $(filter-out $(FUNC_SDC),$(ECO2_SDC))
 
