@@ -1133,10 +1133,10 @@ The change is 21 gates and 3 flops. On the core side, ``loss_any`` is the
 NAND of the two event flops' and ``loss_pending``'s complements, and two
 OAI22 cells make the next states of ``loss_pending`` (the reset, the fill
 and ``loss_any``) and of the snapshot field (a hold loop through the
-field's own output while ``status_fill`` is low). On the ring side, eight
+field's own output while ``status_fill`` is low). On the ring side, nine
 gates decode a ``FLAGS`` read frame for this node from the 17 bits of
-``ring_in_valid`` and ``ring_in_data[31:16]``, a NAND3 adds data bit 3 for
-the clear, an AOI22 and a NAND2 make the ring bit's next state, and an
+``ring_in_valid`` and ``ring_in_data[31:16]``, a tenth (a NAND3) adds data
+bit 3 for the clear, an AOI22 and a NAND2 make the ring bit's next state, and an
 OAI22 ORs the bit into the old next state of ``ring_out_data[3]``.
 
 ======  =========================================  ==========
@@ -1186,6 +1186,14 @@ check. With the change connected and before its route, on wires estimated from
 the placement, the new paths had +185.8 ps of setup at SS and +35.7 ps of
 hold at FF, and the worst of the die was that of release 1.4 timed the same
 way, in both modes (``make eco2-timing-connected``).
+
+Sign-off (``so-e1``) read +6.7 ps of setup at SS and +3.0 ps of hold at FF,
+against release 1.4's +8.6 and +3.0 ps. The 1.9 ps are not a path of the
+fix. Sign-off counts the port budgets from the register that stands for the
+mean ``core_clk`` arrival, the fix's wires beside clock nets moved that mean
+by 0.02 ps, and the register became one 1.9 ps later
+(``u_bank_3.u_energy.ones_q[102]`` for ``u_bank_0.ce_a``), so every cube
+input path reads 1.9 ps less with its cells, wires and clock unchanged.
 
 
 Layers and masks

@@ -94,6 +94,9 @@ so-cfg             sign-off, frozen    n/a     n/a      n/a    n/a       n/a   n
 drc-e-s2 to s13    sign-off, drc       n/a     n/a      n/a    n/a       0     n/a     n/a      eco2_1.rst
 so-e1              sign-off, open      6.7     0.0      3.0    n/a       0     64,191  95,286   eco2_1.rst
 so-s14             sign-off, slack     8.6     0.0      3.0    n/a       n/a   n/a     n/a      eco2_1.rst
+ci-e1              CI, checks          n/a     n/a      n/a    0         0     n/a     n/a      eco2_1.rst
+ci-e2, disk full    CI, checks          n/a     n/a      n/a    0         0     n/a     n/a      eco2_1.rst
+ci-e3              CI, checks          n/a     n/a      n/a    0         0     n/a     n/a      eco2_1.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and
@@ -170,7 +173,10 @@ structure, crossings, frozen and goals checks and failed frozen with the
 13 changed layers listed as held. The ``drc-e`` rows are draws of
 seeds 2, 3, 5, 6, 7, 9, 12 and 13 on ``eco2-a3``. ``so-e1`` is the signing
 run of release 1.5, open on equivalence, and ``so-s14`` the slack check
-alone on release 1.4 for comparison.
+alone on release 1.4 for comparison. ``ci-e1`` is CI with the fix's
+checks, which failed the fix's gate on a make ordering fault, and
+``ci-e2`` CI after its fix, which ran out of disk, and ``ci-e3`` the same
+commit again on an emptied disk.
 
 ``style-1`` is ``make all`` from an empty build folder after the file
 headers were removed, which rebuilt releases 1.0 to 1.3 to their final DEF

@@ -311,6 +311,42 @@ its input delay. The flow's timer reads the same slack on every one of the
 not held by sign-off's figure, and no attempt was made to move the
 reference back.
 
+CI
+--
+
+CI runs the function checks on the fix's patched copy, draws the fix on the
+base that it routes, and adds a fourth wave of checks for the fix: its
+gate, its early run (constraints and exceptions with the fix's file), its
+floorplan, supply and four-state checks, and its proofs, which are open in
+``signoff/pending``. ``ci-e1`` (fresh clone of 2b2c53f, empty build folder,
+empty home, ``CI=true``, 12 threads, the machine otherwise idle) rebuilt all
+six layouts to their digests (route-6, eco1-1, g1600-a3, compact-a1,
+spares-a8, ``eco2-a3``) and ended with 47 passed, 1 failed and the two
+proofs open, in 2,572 s, with used memory peaking at 25.6 GB. The failure
+was the fix's gate: the joined func constraint file was named in the
+hand-off include, which make reads after the rule that needs it, so a clean
+build never made it (fixed in b7fe40e). ``ci-e2`` on b7fe40e ran out of disk, with the
+build folders of ``so-e1`` and ``ci-e1`` still on the machine, and failed
+11 steps on writes; its results are not used. ``ci-e3``
+ran b7fe40e again on an emptied disk, the machine otherwise idle: 48
+passed, 0 failed, the two proofs open as listed, in 2,564 s, with used
+memory peaking at 25.6 GB, and all six digests repeated.
+
+The run passed 40 minutes. Where the time went in ``ci-e3``:
+
+=====================================================  ======
+part                                                   s
+=====================================================  ======
+function checks on the patched copy (mutants,          551
+coverage; 361 s with release 1.1's bench in ci-s2)
+flows side by side, the fix's stage among them         379
+wave 1: release 1.0 and its ECO                        363
+wave 2: the grade and the compact derivative           427
+wave 3: the spare-cell base                            343
+wave 4: the fix (its early run 456 s, gate 305 s)      456
+install, model tests, patched copies, the rest         45
+=====================================================  ======
+
 What was not run or not closed
 ------------------------------
 

@@ -175,9 +175,12 @@ is a sign-off, and `signoff/pending` lists what is open.
     bash .ci/run      # what CI runs
 
 `make signoff` runs the five sign-off runs one after the other, since two
-side by side overran the machine's 47 GB. CI builds all five layouts and
-runs their checks in three waves, so that its memory stays under 26 GB; it
-passed in 24.5 minutes on an idle machine (ci-s2, commit a31c2f2,
-[runs/signoff_6.rst](runs/signoff_6.rst)). It leaves out the whole
-sign-off, the scan shift, the hand-off views, the insertion delay and the
-wrap run.
+side by side overran the machine's 47 GB. CI builds all six layouts and
+runs their checks in four waves, so that its memory stays under 26 GB, and
+its function checks run on release 1.5's patched copy. CI passed in 42.7 minutes on an idle machine (ci-e3,
+commit b7fe40e, 48 passed, memory peak 25.6 GB), most of it the mutants of
+the patched bench and the fix's early run.
+The fix's two proofs are open there, as listed in `signoff/pending`. CI
+leaves out the whole sign-off, the scan shift, the hand-off views, the
+insertion delay and the wrap run
+([runs/eco2_1.rst](runs/eco2_1.rst) says where its time goes).
