@@ -395,9 +395,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``ring_rst_n`` alone
      - The applied configuration is kept and candidates go on. A commit not
        yet applied is abandoned, and one already applied stays.
-     - The shadow and status registers return to their reset values. The
-       frame in flight is dropped, and frames are dropped up to the second
-       ``ring_clk`` edge after the pin rises.
+     - The shadow and status registers return to their reset values. A
+       frame taken while the ring is in reset, or on the first two
+       ``ring_clk`` edges after ``ring_rst_n`` rises, is dropped.
    * - both
      - As for ``core_rst_n`` alone.
      - As for ``ring_rst_n`` alone.
@@ -418,9 +418,9 @@ What the chip must do after each:
 * After a ring reset alone the shadow registers no longer match the applied
   configuration. Software must write all configuration registers again
   before the next commit, or the commit applies their reset values.
-* While ``ring_rst_n`` is low, and up to the second ``ring_clk`` edge after
-  it rises, no frame passes this node, so the ring is cut for all nodes
-  behind it.
+* A frame taken while the ring is in reset, or on the first two ``ring_clk``
+  edges after ``ring_rst_n`` rises, is dropped, so the ring is cut for all
+  nodes behind this one.
 * From release 1.5 either reset sets ``FLAGS`` bit 3, so the monitor's first
   read-and-clear after a ring reset returns 1, and after a core reset once
   the status has crossed (Metal-only fix).
@@ -463,9 +463,12 @@ Commit sequence
    both sets it and requests the commit.
 #. Once the ring side is idle it copies the shadow registers into its holding
    register and raises the request. ``CONTROL`` bit 1 reads 1 until then.
+   Which commit a shadow write right behind the ``CONTROL`` frame reaches is
+   open (*Mayhaw-DDM specification*, Configuration and status).
 #. The core copies the holding register into its staging register when it
-   first sees the request and stops taking candidates. Words already
-   accepted wait in the pin skid, and ``cand_ready`` falls once it is full.
+   first sees the request and stops taking candidates. Up to three words
+   already accepted wait in the pin skid, and ``cand_ready`` falls once it is
+   full.
    The core waits until no candidate is in flight, which includes an empty
    result buffer, so the commit waits for the result stream to drain through
    ``res_tready``.
@@ -475,11 +478,11 @@ Commit sequence
    candidates again.
 #. The two sides finish the handshake. ``FLAGS`` (0x34) bit 2 reads 1 while
    the commit is busy on the ring side and 0 once it has finished.
-#. Read ``COMMITS`` and ``FLAGS`` until they show the commit. The status
-   registers show the core's last status transfer, a few microseconds old at
-   most. ``COMMITS`` one above the value of step 1 means the commit was
-   applied. ``FLAGS`` bit 0 (``pattern_refused``) set with ``COMMITS``
-   unchanged means it was refused.
+#. Once ``FLAGS`` bit 2 reads 0, read ``COMMITS`` and ``FLAGS`` 200 ns or
+   more later, since the status registers are up to 200 ns old (*Mayhaw-DDM
+   interface*, Registers). ``COMMITS`` one above the value of step 1 means
+   the commit was applied. ``FLAGS`` bit 0 (``pattern_refused``) set with
+   ``COMMITS`` unchanged means it was refused.
 
 A pattern is refused when its eight positions are not a permutation of 0 to
 7 or when its two empty slots are four bands apart. A commit cut by a reset
@@ -993,7 +996,6 @@ Known limits and estimates
   the interval and 342 from acceptance to the first result beat, against
   goals of 288 and 360, which hold in cycles for both grades. The README
   gives the sign-off status.
-* A candidate that waits for a tile which never comes stops the candidate
-  link, since candidates are taken in order. The source must send a tile's
-  candidates after its first beat, or at least not hold the cube stream back
-  on them.
+* A candidate that waits for a tile which cannot start stops the candidate
+  link, since candidates are taken in order. The specification gives the
+  source's rules (*Mayhaw-DDM specification*, Candidates and tiles).

@@ -119,10 +119,9 @@ this node is forwarded with ``[15:0]`` replaced by the register's value (0 for
 an unmapped address). The data field of a read frame is ignored, except that
 from release 1.5 bit 3 of a read frame of ``FLAGS`` asks for a read-and-clear
 (New losses, below). Frames for other nodes pass unchanged. Writes to
-read-only or unmapped addresses are ignored. A frame that arrives while the
-ring is in reset is dropped, up to the second ``ring_clk`` edge after
-``ring_rst_n`` rises, when the synchronized reset ends; later frames are handled
-like any other.
+read-only or unmapped addresses are ignored. A frame taken while the ring is in
+reset, or on the first two ``ring_clk`` edges after ``ring_rst_n`` rises, is
+dropped. Later frames are handled like any other.
 
 Registers
 ~~~~~~~~~
@@ -131,26 +130,33 @@ All registers are 16 bits. Shadow registers take effect in the core only at a
 commit. Reset values are those after a ring reset; the core's applied copy has
 the same values after a core reset.
 
-=======  ==================  ====  ==========  ===========================================================
-address  name                type  reset       contents
-=======  ==================  ====  ==========  ===========================================================
-0x00     ``ID``              RO    0xDD01      0xDD, then ``ENGINES`` in [7:0]
-0x01     ``CONTROL``         RW    0x0000      [0] ``enable`` (shadow); [1] ``commit``: write 1 to
-                                               request a commit, reads 1 until the commit has started
-0x02     ``PATTERN_LO``      RW    0x4688      [2:0] ``p0``, [5:3] ``p1``, [8:6] ``p2``, [11:9] ``p3``,
-                                               [14:12] ``p4`` (shadow)
-0x03     ``PATTERN_HI``      RW    0x01F5      [2:0] ``p5``, [5:3] ``e0``, [8:6] ``e1`` (shadow)
-0x10+m   ``TX_OFFSET[m]``    RW    0x0000      unsigned phase per fold of transmitter ``m`` (shadow)
-0x20+m   ``BEAM_STEP[m]``    RW    0x0000      beam phase step of transmitter ``m`` (shadow)
-0x30     ``COMMITS``         RO    0x0000      commits applied since the core reset
-0x31     ``RESULTS``         RO    0x0000      result packets sent, modulo 2^16
-0x32     ``DROPPED``         RO    0x0000      candidates dropped for a lost tile, held at 0xFFFF
-0x33     ``FRAME_ERRORS``    RO    0x0000      tiles dropped for an early or missing ``cube_tlast``,
-                                               held at 0xFFFF
-0x34     ``FLAGS``           RO    0x0008      [0] ``pattern_refused``; [1] applied ``enable``;
-                                               [2] commit busy on the ring side; [3] ``new_losses``
-                                               (from release 1.5)
-=======  ==================  ====  ==========  ===========================================================
+=======  ==================  ====  ===========  ===========================================================
+address  name                type  reset        contents
+=======  ==================  ====  ===========  ===========================================================
+0x00     ``ID``              RO    0xDD00 +     0xDD, then ``ENGINES`` in [7:0]
+                                   ``ENGINES``
+                                   (0xDD01 as
+                                   built)
+0x01     ``CONTROL``         RW    0x0000       [0] ``enable`` (shadow); [1] ``commit``: write 1 to
+                                                request a commit, reads 1 until the commit has started
+0x02     ``PATTERN_LO``      RW    0x4688       [2:0] ``p0``, [5:3] ``p1``, [8:6] ``p2``, [11:9] ``p3``,
+                                                [14:12] ``p4`` (shadow)
+0x03     ``PATTERN_HI``      RW    0x01F5       [2:0] ``p5``, [5:3] ``e0``, [8:6] ``e1`` (shadow)
+0x10+m   ``TX_OFFSET[m]``    RW    0x0000       unsigned phase per fold of transmitter ``m`` (shadow)
+0x20+m   ``BEAM_STEP[m]``    RW    0x0000       beam phase step of transmitter ``m`` (shadow)
+0x30     ``COMMITS``         RO    0x0000       commits applied since the core reset
+0x31     ``RESULTS``         RO    0x0000       result packets sent, each counted as its last beat is
+                                                taken, modulo 2^16
+0x32     ``DROPPED``         RO    0x0000       candidates dropped for a lost tile, held at 0xFFFF
+0x33     ``FRAME_ERRORS``    RO    0x0000       tiles dropped for an early or missing ``cube_tlast``,
+                                                held at 0xFFFF
+0x34     ``FLAGS``           RO    0x0008       [0] ``pattern_refused``; [1] applied ``enable``;
+                                                [2] commit busy on the ring side: 1 from a write of
+                                                ``commit`` until that commit's handshake has finished,
+                                                and on the first two ``ring_clk`` edges at which frames
+                                                are handled after a ring reset; [3] ``new_losses``
+                                                (from release 1.5)
+=======  ==================  ====  ===========  ===========================================================
 
 The reset pattern is ``p_m = m`` and empty slots 6 and 7. Unused bits read 0.
 ``COMMITS`` and ``RESULTS`` wrap modulo 2^16, so software can take differences
@@ -159,9 +165,8 @@ once a counter reads 0xFFFF it holds that value through further losses, so a
 reader that polls seldom never sees a small count after many losses. Release
 1.0 wrapped the loss counters modulo 2^16 as well, and release 1.1 changed
 only that. A core reset clears all four counters and ``pattern_refused``.
-Status registers 0x30 to 0x34 show the core's last status transfer, a few
-microseconds old at most; 0x34 bit 2 is live, and bit 3 is kept on the ring
-side. Release 1.4 and earlier read ``FLAGS`` bit 3 as 0 and reset ``FLAGS``
+Status registers 0x30 to 0x34 show the core's last status transfer, at most
+200 ns old. ``FLAGS`` bit 2 is live, and bit 3 is kept on the ring side. Release 1.4 and earlier read ``FLAGS`` bit 3 as 0 and reset ``FLAGS``
 to 0x0000. ``ID`` reads 0xDD01 in every release, and the chip's revision
 register, outside this block, tells release 1.5 from release 1.4.
 
@@ -182,7 +187,7 @@ plain read          0x9034_0000   returns the bit and leaves it
 
 Any read of ``FLAGS`` with data bit 3 set is a read-and-clear, whatever the
 other data bits hold. A loss sets the bit with the first status transfer
-filled in or after its cycle, a few microseconds later at most. The bit
+filled in or after its cycle, at most 200 ns later. The bit
 is cleared when this node forwards the frame, so a read-and-clear lost
 further along the ring takes the bit with it, and the next read returns 0
 with that loss unreported. A frame lost before this node clears nothing.
@@ -199,7 +204,10 @@ case                                            outcome
 ==============================================  =====================================================================
 candidate for the tile in the filling half      waits until the tile is full, holding later candidates
 candidate for a tile not yet started            waits (tile number 1 to 31 ahead of the newest seen)
-candidate for a lost or released tile           dropped and counted in ``DROPPED``
+candidate for a lost or released tile           dropped and counted in ``DROPPED``, if it names a tile at most 30
+                                                behind the newest tile that has started, or that an earlier candidate
+                                                word names, when it is sent. An older one may be taken as a tile not
+                                                yet started and stop the link.
 read 1 of a candidate against read 2 of the     cannot meet: the next candidate is accepted only after read 2 has left
 previous one
 cube write against a candidate read             cannot meet on one macro: writes go to the filling half, reads to full halves

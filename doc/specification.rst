@@ -192,12 +192,17 @@ for tile ``t`` is handled in order, the first rule that applies:
 #. Otherwise the tile is gone (released, lost to a reset or dropped for a
    framing error): the candidate is dropped and counted in ``DROPPED``.
 
+A candidate must name a tile at most 30 behind the newest tile that has
+started, or that an earlier candidate word names, when it is sent. An older
+one may be taken as a tile not yet started and stop the link.
+
 A waiting candidate holds every later one, since candidates are taken in
 order. While the applied ``enable`` is 0 no candidate is taken at all, release
 words included; the cube stream is written as usual. If both full halves hold
-the same tile number, the one filled first is used. The source must send a tile's candidates after its first beat, or at
-least not hold the cube stream back on them, because a candidate that waits for
-a tile that never comes stops the candidate link.
+the same tile number, the one filled first is used. The source must send a
+tile's candidates after its first beat has been accepted, or after the last
+candidate or release word of every earlier tile, because a candidate that waits
+for a tile which cannot start stops the candidate link.
 
 Cube framing
 ~~~~~~~~~~~~
@@ -285,7 +290,8 @@ by a four-phase request and acknowledge through ``ddm_sync``:
 
 #. The ring side, idle (request low and acknowledge seen low), copies the
    shadow registers into a holding register and raises the request. The
-   holding register has no reset and changes only in that state.
+   holding register has no reset and changes only in that state. A shadow
+   write behind the ``CONTROL`` frame may reach this commit or only the next.
 #. The core, on first seeing the request, copies the holding register into a
    staging register, stops taking candidates and waits until none is in flight
    (gather idle, both slot pairs free, result buffer empty).
