@@ -49,7 +49,11 @@ Handshakes
 
 A transfer on the cube, candidate and result interfaces happens in a cycle in
 which valid and ready are both high. ``cube_tready`` and ``cand_ready`` are
-registered; either can fall while valid is low and never depends on valid.
+registered, and either can fall while valid is low. ``cand_ready`` never
+depends on valid. From release 1.6 ``cube_tready`` falls in the cycle after a
+transfer with ``cube_tlast`` when no half is left for the next tile
+(*Mayhaw-DDM specification*, Cube framing), and otherwise never depends on
+valid.
 ``res_tvalid`` stays high, with ``res_tdata`` and ``res_tlast`` unchanged, until
 ``res_tready`` is seen high. No port accepts a transfer while the logic behind
 it is in reset: ``cube_tready``, ``cand_ready`` and ``res_tvalid`` are low while

@@ -207,10 +207,16 @@ for a tile which cannot start stops the candidate link.
 Cube framing
 ~~~~~~~~~~~~
 
-The first beat of a tile takes a free half, half 0 if both are free; while no
-half is free the cube stream is held. The tile number is taken from the first
-beat's ``cube_tuser``. Beats 0 to 2,047 are written, and beat 2,047 with
-``cube_tlast`` makes the half full.
+The first beat of a tile takes a free half, half 0 if both are free. The tile
+number is taken from the first beat's ``cube_tuser``. Beats 0 to 2,047 are
+written, and beat 2,047 with ``cube_tlast`` makes the half full.
+
+While no half is free the cube stream is held. From release 1.6 the hold comes
+before the first beat: ``cube_tready`` is low while the next beat would start a
+tile and no half is left for it, a half counting as taken from the acceptance
+of a first beat, so no beat of a tile is accepted before the tile has a half.
+Releases 1.5 and earlier took up to two beats of such a tile into the pin
+register and skid before the stream was held.
 
 * ``cube_tlast`` on an earlier beat: the tile is dropped, its half is freed and
   ``FRAME_ERRORS`` counts one. The next beat starts a tile.

@@ -31,6 +31,7 @@ LOST = 3                   # tile lost to a core reset: result before it, droppe
 
 # CANDIDATE FLAGS
 WAIT_IDLE = 1              # present only when no result is outstanding
+AHEAD = 2                  # may pass earlier candidates that are not yet due
 
 # PATTERNS
 DEFAULT_PATTERN = [0, 1, 2, 3, 4, 5, 6, 7]
@@ -94,7 +95,7 @@ class Config:
 
 
 class Tile:
-    def __init__(self, tuser, seed, beats, tlast, shifts, barrier, event, frame_error):
+    def __init__(self, tuser, seed, beats, tlast, shifts, barrier, event, frame_error, gaps=False):
         self.tuser = tuser & 0x3F
         self.seed = seed
         self.beats = beats
@@ -103,6 +104,7 @@ class Tile:
         self.barrier = barrier
         self.event = event
         self.frame_error = frame_error
+        self.gaps = gaps
         self.overlay = {}
 
     def samples(self, beat):
@@ -113,7 +115,8 @@ class Tile:
     def word(self):
         shifts = sum(s << (4 * b) for b, s in enumerate(self.shifts))
         value = self.seed | self.tuser << 32 | self.beats << 40 | self.tlast << 56
-        value |= shifts << 72 | int(self.frame_error) << 104 | self.barrier << 112
+        value |= shifts << 72 | int(self.frame_error) << 104 | int(self.gaps) << 105
+        value |= self.barrier << 112
         value |= self.event << 128
         return value
 
@@ -172,14 +175,14 @@ class Run:
                 return pattern
 
     def tile(self, tuser, beats=TILE_BEATS, tlast=None, shifts=None, barrier=1, event=None,
-             frame_error=False):
+             frame_error=False, gaps=False):
         if tlast is None:
             tlast = beats - 1
         if shifts is None:
             shifts = self.random_shifts()
         seed = self.random.randrange(1 << 32)
         self.tiles.append(Tile(tuser, seed, beats, tlast, shifts, barrier,
-                               NO_EVENT if event is None else event, frame_error))
+                               NO_EVENT if event is None else event, frame_error, gaps))
         self.used[len(self.tiles) - 1] = set()
         return len(self.tiles) - 1
 
@@ -930,6 +933,71 @@ def run_resets_ring_steps():
     return run
 
 
+def run_first_beat():
+    run = Run('first_beat', 111)
+    run.random_config()
+    hold = 200             # cycles that the source waits before it releases a half
+
+    # Both halves full, then the next tile in sequence. Its candidate may pass the
+    # release words as soon as its first beat is taken.
+    run.flush(38)
+    run.tile(39)
+    t40 = run.tile(40)
+    t41 = run.tile(41)
+    for tile in (40, 39):
+        run.candidate(tile, release=True, gate=run.last_beat(t40), delay=hold, expect=RELEASE)
+    tile_group(run, t41, 1, targets=1, flags=AHEAD, expect=RESULT)
+
+    # After a core reset, both halves full and then a tile that reuses the number of
+    # the older one. The source releases that one before the new tile's candidate.
+    run.flush(41, barrier=2)
+    run.tile(42, barrier=2)
+    t43 = run.tile(43, barrier=2)
+    t42 = run.tile(42, barrier=2)
+    run.candidate(42, release=True, gate=run.last_beat(t43), delay=hold, barrier=2,
+                  expect=RELEASE)
+    tile_group(run, t42, 1, targets=1, barrier=2, expect=RESULT)
+
+    # A missing cube_tlast and its discard, then a tile with the dropped tile's number
+    # in the free half, with gaps after its first beat, and the next tile while both
+    # halves are full.
+    run.tile(44, tlast=NO_TLAST, barrier=2, frame_error=True)
+    run.tile(44, beats=100, barrier=2)
+    t44 = run.tile(44, barrier=2, gaps=True)
+    tile_group(run, t44, 1, targets=1, last=False, barrier=2, expect=RESULT)
+    t45 = run.tile(45, barrier=2)
+    run.candidate(43, release=True, gate=run.last_beat(t44), delay=hold, barrier=2,
+                  expect=RELEASE)
+    tile_group(run, t45, 1, targets=1, last=False, flags=AHEAD, barrier=2, expect=RESULT)
+
+    # Tile 46 is offered while both halves are full and cut by a core reset, which
+    # discards it whole. Early tiles follow, first with both halves free and then with
+    # one full, each train ending in a tile that reuses the number of the last early one.
+    # The second of those fills the last free half with gaps.
+    t46 = run.tile(46, barrier=2)
+    trains = (((47, 1), (48, 2), (49, 3), (50, 1), (51, 2)), ((52, 1), (53, 2), (54, 3)))
+    reused = []
+    for train in trains:
+        for number, beats in train:
+            run.tile(number, beats=beats, barrier=3, frame_error=True)
+        seq = run.tile(train[-1][0], barrier=3, gaps=bool(reused))
+        tile_group(run, seq, 1, targets=1, last=False, barrier=3, expect=RESULT)
+        reused.append(seq)
+    t55 = run.tile(55, barrier=3)
+    run.candidate(51, release=True, gate=run.last_beat(reused[-1]), delay=hold, barrier=3,
+                  expect=RELEASE)
+    tile_group(run, t55, 1, targets=1, flags=AHEAD, barrier=3, expect=RESULT)
+
+    def core_reset(block):
+        block.core_reset()
+        run.commit(block, 0)
+    run.steps[1] = core_reset
+    run.steps[2] = core_reset
+    run.params = [t46, hold]
+    run.simulate()
+    return run
+
+
 RUNS = {
     'workload': run_workload,
     'latency': run_latency,
@@ -941,6 +1009,7 @@ RUNS = {
     'resets': run_resets,
     'resets_core_steps': run_resets_core_steps,
     'resets_ring_steps': run_resets_ring_steps,
+    'first_beat': run_first_beat,
 }
 
 

@@ -1,0 +1,117 @@
+--- a/rtl/ddm_cube_ingest.sv
++++ b/rtl/ddm_cube_ingest.sv
+@@ -14,6 +14,7 @@
+ 
+   // TILE EVENTS
+   input  logic             half_available,
++  input  logic             both_available,
+   input  logic             alloc_half,
+   output logic             beat_seen,
+   output logic [5:0]       beat_tile,
+@@ -87,14 +88,48 @@
+     end
+   end
+ 
+-  // The ready counts a beat in flight whenever it was high, so it never depends on cube_tvalid.
++  // PIN FRAMING
++  // The beat after one with cube_tlast starts a tile, discards included, so the framing at the pins needs
++  // only the last flag of the beat accepted last. A first beat accepted here holds a claim on a half until
++  // its tile start reaches the tile state.
++  logic       accept;
++  logic       next_first;
++  logic [1:0] claims;
++  logic [1:0] free_halves;
++  logic       room;
++  logic       room_after_first;
++  logic       hold_next;
++
++  assign accept = cube_tvalid & cube_tready;
++  assign free_halves = 2'(half_available) + 2'(both_available);
++  assign room = free_halves > claims;
++  assign room_after_first = 3'(free_halves) > 3'(claims) + 3'(next_first);
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      next_first <= 1'b0;
++      claims <= 2'd0;
++    end else begin
++      if (accept) begin
++        next_first <= cube_tlast;
++      end
++      claims <= claims + 2'(accept & next_first) - 2'(tile_start);
++    end
++  end
++
++  // The stream is held before a first beat while no half is left for its tile, so that a source which
++  // sends a tile's candidates once its first beat is taken never waits on a tile without a half. The hold
++  // follows the beats taken, so here the ready depends on cube_tvalid and cube_tlast.
++  assign hold_next = accept ? (cube_tlast & ~room_after_first) : (next_first & ~room);
++
++  // The ready counts a beat in flight whenever it was high.
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       skid_count <= 2'd0;
+       ready_q <= 1'b0;
+     end else begin
+       skid_count <= skid_count_next;
+-      ready_q <= (3'(skid_count_next) + 3'(ready_q)) <= 3'd1;
++      ready_q <= ((3'(skid_count_next) + 3'(ready_q)) <= 3'd1) & ~hold_next;
+     end
+   end
+ 
+@@ -173,5 +208,7 @@
+ 
+   // CHECKS
+   assert property (@(posedge clk) disable iff (rst) !(store_pin && store_place == 2'd2));
++  assert property (@(posedge clk) disable iff (rst) accept && next_first |-> room);
++  assert property (@(posedge clk) disable iff (rst) next_first == first_beat || item_valid);
+ 
+ endmodule
+--- a/rtl/ddm_demux.sv
++++ b/rtl/ddm_demux.sv
+@@ -82,6 +82,7 @@
+ 
+   // FRONT
+   logic                       tile_half_available;
++  logic                       tile_both_available;
+   logic                       tile_alloc_half;
+   logic                       beat_seen;
+   logic [5:0]                 beat_tile;
+@@ -120,6 +121,7 @@
+     .cube_tlast    (cube_tlast),
+     .cube_tready   (cube_tready),
+     .half_available(tile_half_available),
++    .both_available(tile_both_available),
+     .alloc_half    (tile_alloc_half),
+     .beat_seen     (beat_seen),
+     .beat_tile     (beat_tile),
+@@ -138,6 +140,7 @@
+     .clk           (core_clk),
+     .rst           (core_rst),
+     .half_available(tile_half_available),
++    .both_available(tile_both_available),
+     .alloc_half    (tile_alloc_half),
+     .beat_seen     (beat_seen),
+     .beat_tile     (beat_tile),
+--- a/rtl/ddm_tile_ctrl.sv
++++ b/rtl/ddm_tile_ctrl.sv
+@@ -5,6 +5,7 @@
+ 
+   // INGEST
+   output logic       half_available,
++  output logic       both_available,
+   output logic       alloc_half,
+   input  logic       beat_seen,
+   input  logic [5:0] beat_tile,
+@@ -76,9 +77,11 @@
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       half_available <= 1'b1;
++      both_available <= 1'b1;
+       alloc_half <= 1'b0;
+     end else begin
+       half_available <= (state_next[0] == FREE) | (state_next[1] == FREE);
++      both_available <= (state_next[0] == FREE) & (state_next[1] == FREE);
+       alloc_half <= (state_next[0] != FREE);
+     end
+   end
