@@ -10,7 +10,7 @@ ECO3_MUTANT_RTL = $(subst $(ECO3_SRC)/rtl/,$(ECO3_BAD)/$(1)/rtl/,$(ECO3_RTL))
 # The edits write quotes as \x27, since the shell quotes each edit whole.
 ECO3_MUTANTS = hold_removed hold_once hold_unframed
 ECO3_MUTANT_FILE_hold_removed = ddm_cube_ingest.sv
-ECO3_MUTANT_EDIT_hold_removed = s/ <= 3.d1) & ~hold_next;/ <= 3\x27d1);/
+ECO3_MUTANT_EDIT_hold_removed = s/ready_q <= ~hold_next;/ready_q <= 1\x27b1;/
 ECO3_MUTANT_TEXT_hold_removed = hold removed
 ECO3_MUTANT_FILE_hold_once = ddm_cube_ingest.sv
 ECO3_MUTANT_EDIT_hold_once = s/ : (next_first & ~room);/ : 1\x27b0;/
@@ -30,6 +30,13 @@ ECO3_MUTANT_TEXT_start_kept = claims never taken back at the tile start
 ECO3_MUTANT_FILE_single_free_ignored = ddm_cube_ingest.sv
 ECO3_MUTANT_EDIT_single_free_ignored = s/assign free_halves = 2.(half_available) + 2.(both_available);/assign free_halves = 2\x27(both_available) + 2\x27(both_available);/
 ECO3_MUTANT_TEXT_single_free_ignored = one free half counted as none
+ECO3_MUTANTS += claims_zero both_as_half
+ECO3_MUTANT_FILE_claims_zero = ddm_cube_ingest.sv
+ECO3_MUTANT_EDIT_claims_zero = s/claims <= claims + 2.(accept & next_first) - 2.(tile_start);/claims <= 2\x27d0;/
+ECO3_MUTANT_TEXT_claims_zero = claims held at 0
+ECO3_MUTANT_FILE_both_as_half = ddm_tile_ctrl.sv
+ECO3_MUTANT_EDIT_both_as_half = s/both_available <= (state_next\[0\] == FREE) \& (state_next\[1\] == FREE);/both_available <= (state_next[0] == FREE) | (state_next[1] == FREE);/
+ECO3_MUTANT_TEXT_both_as_half = both_available tied to half_available
 
 # PIN FRAMING
 ECO3_MUTANTS += first_reset first_never first_always
@@ -46,11 +53,11 @@ ECO3_MUTANT_TEXT_first_always = every beat taken as a first beat
 # COPIES LEFT OUT
 # These copies change only the cycles in which cube_tready is low after a tile that ended early, and the
 # specification allows both, so no check at the ports can tell them from the patched RTL:
-# - claims held at 0, both_available tied to half_available, room_after_first without next_first and room
-#   without claims let a first beat in a few cycles sooner after a tile that ended within three
-#   beats. That tile has already been dropped and its half freed, and the beat waits one cycle at most in
-#   the skid, which the lookup of a candidate sent right after it still covers. The first_beat run drives
-#   that case, and the RTL's own check that a first beat is taken only with room fails on all four.
+# - room_after_first without next_first and room without claims let a first beat in a cycle or two sooner
+#   after a tile that ended within three beats. That tile has already been dropped and its half freed, the
+#   beat is still consumed in the next cycle, and the run passes. The first_beat run drives that case, and
+#   the RTL's own check that a first beat is taken only with room fails on both, so the simulator exits
+#   with an error after BENCH PASS.
 # - both_available tied to 0 holds the stream a few cycles longer after a tile that ended early while
 #   both halves were free.
 # both_available reset to 0 is equivalent. The register is loaded from the half states on the first edge
