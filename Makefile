@@ -23,6 +23,9 @@ include flow/spares/spares.mk
 include flow/spares/handoff.mk
 include eco/eco2.mk
 include eco/eco2_bench.mk
+include eco/eco3.mk
+include eco/eco3_bench.mk
+include flow/eco3/checks.mk
 include flow/eco2/handoff.mk
 
 # FLOW RESULTS
@@ -52,10 +55,10 @@ SIM_SOURCES = $(MACRO_MODELS) $(RTL_FILES)
 
 # The release 1.0 bench fails in the four-state simulator, since it drives the resets only from 1 ns and
 # the RTL's assertions see them unknown at the first clock edge. Its testbench is frozen, so the default
-# build runs the release 1.1 bench, whose patch drives them from the start. The proof of release 1.5 ends
-# without an answer (signoff/pending), so it runs with that release's own checks and not here.
+# build runs the release 1.1 bench, whose patch drives them from the start. Release 1.6 is laid out afresh,
+# so release 1.5's metal-only fix (eco/eco2.mk, flow/eco2) is no longer built here; make eco2 still draws it.
 all: model-test eco1-model-test eco1-bench xprop eco1-xprop $(FLOW_FINAL) equiv eco1 eco1-equiv g1600-bench g1600 \
-	g1600-equiv compact compact-equiv spares spares-equiv eco2
+	g1600-equiv compact compact-equiv spares spares-equiv eco3-model-test eco3-bench eco3 eco3-equiv
 
 # MODEL
 # Exit 5 means that no test was collected, which fails like any other.
@@ -235,21 +238,23 @@ signoff/bumps.toml: scripts/bump_sources.py
 # SIGN-OFF
 # From a clean build, each configuration's layouts are rebuilt, then its whole sign-off run and its own
 # checks judge it. Only SIGNOFF PASS on a configuration, with every own check of its layout passing, signs
-# that design off. SIGNOFF_CONFIGS=ddm_demux_eco2 signs off the metal-only fix alone, and
-# SIGNOFF_CONFIGS=ddm_demux release 1.0.
-SIGNOFF_CONFIGS ?= $(TOP)_eco1 $(TOP)_1600 $(TOP)_compact $(TOP)_spares $(TOP)_eco2
+# that design off. SIGNOFF_CONFIGS=ddm_demux_eco3 signs off release 1.6 alone, SIGNOFF_CONFIGS=ddm_demux_eco2
+# release 1.5 and SIGNOFF_CONFIGS=ddm_demux release 1.0.
+SIGNOFF_CONFIGS ?= $(TOP)_eco1 $(TOP)_1600 $(TOP)_compact $(TOP)_spares $(TOP)_eco3
 SIGNOFF_CHECKS_$(TOP) = own-checks
 SIGNOFF_CHECKS_$(TOP)_eco1 = eco1-own-checks
 SIGNOFF_CHECKS_$(TOP)_1600 = g1600-own-checks
 SIGNOFF_CHECKS_$(TOP)_compact = compact-own-checks
 SIGNOFF_CHECKS_$(TOP)_spares = spares-own-checks
 SIGNOFF_CHECKS_$(TOP)_eco2 = eco2-own-checks
+SIGNOFF_CHECKS_$(TOP)_eco3 = eco3-own-checks
 SIGNOFF_LAYOUTS_$(TOP) = $(FLOW_FINAL)
 SIGNOFF_LAYOUTS_$(TOP)_eco1 = eco1
 SIGNOFF_LAYOUTS_$(TOP)_1600 = g1600
 SIGNOFF_LAYOUTS_$(TOP)_compact = eco1 compact
 SIGNOFF_LAYOUTS_$(TOP)_spares = eco1 compact spares
 SIGNOFF_LAYOUTS_$(TOP)_eco2 = eco1 compact spares eco2
+SIGNOFF_LAYOUTS_$(TOP)_eco3 = compact spares eco3
 
 # Two sign-off runs side by side overran the machine's 47 GB while both checked their routing, and one
 # was killed, so the runs take turns.
@@ -266,6 +271,7 @@ signoff:
 		$(TOP)_compact) checks="$(SIGNOFF_CHECKS_$(TOP)_compact)" ;; \
 		$(TOP)_spares) checks="$(SIGNOFF_CHECKS_$(TOP)_spares)" ;; \
 		$(TOP)_eco2) checks="$(SIGNOFF_CHECKS_$(TOP)_eco2)" ;; \
+		$(TOP)_eco3) checks="$(SIGNOFF_CHECKS_$(TOP)_eco3)" ;; \
 		*) checks="" ;; \
 		esac; \
 		if [ -z "$$checks" ]; then \
@@ -298,7 +304,8 @@ ci:
 clean:
 	rm -rf $(FLOW_DIR) $(BUILD)/bench $(BUILD)/xprop $(BUILD)/lint $(BUILD)/gate $(BUILD)/equiv $(BUILD)/equiv-netlist \
 		$(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco1 $(BUILD)/signoff/$(TOP)_1600 $(BUILD)/signoff/$(TOP)_compact $(BUILD)/signoff/$(TOP)_spares $(BUILD)/signoff/$(TOP)_eco2 \
-		$(BUILD)/signoff.log $(BUILD)/signoff-*.log $(BUILD)/own-checks-*.log $(ECO1) $(G1600) $(COMPACT) $(SPARES) $(ECO2)
+		$(BUILD)/signoff/$(TOP)_eco3 \
+		$(BUILD)/signoff.log $(BUILD)/signoff-*.log $(BUILD)/own-checks-*.log $(ECO1) $(G1600) $(COMPACT) $(SPARES) $(ECO2) $(ECO3)
 
 print-%:
 	@echo '$($*)'
