@@ -1,9 +1,9 @@
 # FIRST BEAT RUNS ON BAD INPUTS
-# The patched bench's first_beat run must pass on the patched RTL and fail on the release 1.5 RTL, which
-# takes the first beats of a tile while no half is free, and on each copy below, which changes one line of
-# the new logic in the cube ingest or the tile state.
+# The patched bench's tiles run, which ends with the first-beat stages, must pass on the patched RTL and fail
+# on the release 1.5 RTL, which takes the first beats of a tile while no half is free, and on each copy
+# below, which changes one line of the new logic in the cube ingest or the tile state.
 ECO3_BAD = $(ECO3)/bad
-ECO3_FIRST_BEAT_RUN = $(call design,[run for run in d["bench"]["plusargs"] if run.startswith("+test=first_beat ")],$(ECO3_DESIGN))
+ECO3_FIRST_BEAT_RUN = $(call design,[run for run in d["bench"]["plusargs"] if run.startswith("+test=tiles ")],$(ECO3_DESIGN))
 ECO3_MUTANT_RTL = $(subst $(ECO3_SRC)/rtl/,$(ECO3_BAD)/$(1)/rtl/,$(ECO3_RTL))
 
 # HOLD
@@ -55,7 +55,7 @@ ECO3_MUTANT_TEXT_first_always = every beat taken as a first beat
 # specification allows both, so no check at the ports can tell them from the patched RTL:
 # - room_after_first without next_first and room without claims let a first beat in a cycle or two sooner
 #   after a tile that ended within three beats. That tile has already been dropped and its half freed, the
-#   beat is still consumed in the next cycle, and the run passes. The first_beat run drives that case, and
+#   beat is still consumed in the next cycle, and the run passes. The first-beat stages drive that case, and
 #   the RTL's own check that a first beat is taken only with room fails on both, so the simulator exits
 #   with an error after BENCH PASS.
 # - both_available tied to 0 holds the stream a few cycles longer after a tile that ended early while
@@ -85,7 +85,7 @@ endef
 .PHONY: eco3-bench-bad
 
 eco3-bench-bad: $(ECO3_DESIGN) $(ECO2_DESIGN)
-	@test -n "$(ECO3_FIRST_BEAT_RUN)" || { echo "eco3-bench-bad: no first_beat run in $(ECO3_DESIGN)"; exit 1; }
+	@test -n "$(ECO3_FIRST_BEAT_RUN)" || { echo "eco3-bench-bad: no tiles run in $(ECO3_DESIGN)"; exit 1; }
 	@test -n "$(ECO2_RTL)" || { echo "eco3-bench-bad: no RTL in $(ECO2_DESIGN)"; exit 1; }
 	@rm -rf $(ECO3_BAD) && mkdir -p $(ECO3_BAD)
 	@$(foreach mutant,$(ECO3_MUTANTS),$(call eco3-mutant-copy,$(mutant)))
@@ -102,7 +102,7 @@ eco3-bench-bad: $(ECO3_DESIGN) $(ECO2_DESIGN)
 		fi; \
 	}; \
 	survivors=""; \
-	echo "first_beat run: $(ECO3_FIRST_BEAT_RUN)"; \
+	echo "tiles run with the first-beat stages: $(ECO3_FIRST_BEAT_RUN)"; \
 	patched=$$(run patched $(MACRO_MODELS) $(ECO3_RTL) $(ECO3_BENCH_FILES)); \
 	echo "patched RTL: $$patched"; \
 	grep -m 1 'BENCH FAIL' $(ECO3_BAD)/patched.log || true; \

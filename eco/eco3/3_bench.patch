@@ -16,6 +16,32 @@
    localparam real RING_PERIOD_NS = 10.0;
  
    // PORTS
+@@ -197,9 +197,9 @@
+   int overlay_count;
+   int config_count;
+ 
+-  task automatic load_cases();
++  task automatic load_cases(input string name);
+     string folder;
+-    folder = {"tests/cases/", test_name, "/"};
++    folder = {"tests/cases/", name, "/"};
+     foreach (tile_mem[i]) tile_mem[i] = '1;
+     foreach (cand_mem[i]) cand_mem[i] = '1;
+     foreach (overlay_mem[i]) overlay_mem[i] = '1;
+@@ -221,11 +221,11 @@
+     config_count = 0;
+     while (config_count < MAX_CONFIGS && config_mem[config_count] !== '1) config_count++;
+     if (tile_count == 0 || config_count == 0) begin
+-      fail($sformatf("no case data for test %s in %s", test_name, folder));
++      fail($sformatf("no case data for test %s in %s", name, folder));
+       finish_test();
+     end
+     $display("case %s: %0d tiles, %0d candidates, %0d overlay beats, %0d configurations",
+-             test_name, tile_count, cand_count, overlay_count, config_count);
++             name, tile_count, cand_count, overlay_count, config_count);
+   endtask
+ 
+   // tile descriptor fields
 @@ -237,6 +237,7 @@
      return tile_mem[t][72 + 4 * bank +: 4];
    endfunction
@@ -82,10 +108,10 @@
    end
  
 +  // HALF MONITOR
-+  // The first_beat run follows the halves at the ports. A tile holds a half from its
-+  // first beat until it is dropped or until a release word or last candidate for it is
-+  // taken, the earliest that the half can be free, so no first beat may be taken while
-+  // two tiles hold halves.
++  // The first-beat stages of the tiles run follow the halves at the ports. A tile
++  // holds a half from its first beat until it is dropped or until a release word or
++  // last candidate for it is taken, the earliest that the half can be free, so no
++  // first beat may be taken while two tiles hold halves.
 +  typedef struct packed {
 +    logic [5:0] number;
 +    logic       full;
@@ -196,7 +222,25 @@
    // RING MONITOR
    // A frame sampled on ring_in at one edge must leave on ring_out by the next.
    // Frames sampled in reset or on the first two edges after ring_rst_n rises are
-@@ -1054,7 +1204,7 @@
+@@ -927,7 +1077,7 @@
+       tile_first_reset[t] = 0;
+     end
+     foreach (accept_cycle[i]) accept_cycle[i] = -1;
+-    if (cases) load_cases();
++    if (cases) load_cases(test_name);
+ 
+     // The resets start before the first core edge, so that no assertion samples
+     // the design before its reset.
+@@ -1028,7 +1178,7 @@
+   task automatic test_tiles();
+     int release_word;
+     int release_tile;
+-    watchdog(150);
++    watchdog(450);
+     power_up();
+     start_traffic();
+     release_word = int'(params[0]);
+@@ -1054,12 +1204,14 @@
            if (cand_word(i)[15:10] == 6'd62 && cand_word(i)[8]) begin
              $display("beats of tile 0 taken before the release of tile 62: %0d",
                       accept_progress[i] >= 4096 * t ? accept_progress[i] - 4096 * t + 1 : 0);
@@ -205,29 +249,55 @@
            end
          end
        end
-@@ -2202,6 +2352,71 @@
+     end
+     check_counters("tiles");
++
++    first_beat_stages();
+   endtask
+ 
+   task automatic test_numeric();
+@@ -2202,6 +2354,90 @@
      cand_done = 1;
    endtask
  
 +  // FIRST BEATS
-+  // The cube source offers every tile at full rate. While both halves are full the
-+  // first beat of the next tile must wait for a release word, and a candidate sent in
-+  // the cycle after a tile's first beat is taken must give its result, whether the
-+  // tile's number follows the newest or reuses one that is gone.
++  // The tiles run ends with these stages, on the first_beat cases. The cube source
++  // offers every tile at full rate. While both halves are full the first beat of the
++  // next tile must wait for a release word, and a candidate sent in the cycle after a
++  // tile's first beat is taken must give its result, whether the tile's number follows
++  // the newest or reuses one that is gone.
 +  localparam int HELD_TILES = 4;            // tiles held with both halves full and then taken
 +
-+  task automatic test_first_beat();
++  // The drivers start over on the new cases once a core reset has cleared the design.
++  task automatic restart_cases(input string name);
++    foreach (tile_first_cycle[t]) begin
++      tile_first_cycle[t] = -1;
++      tile_first_reset[t] = 0;
++    end
++    foreach (accept_cycle[i]) accept_cycle[i] = -1;
++    cube_tile = 0;
++    cube_progress = -1;
++    cube_done = 0;
++    overlay_next = 0;
++    cand_next = 0;
++    cand_presented = -1;
++    cand_done = 0;
++    barrier = 0;
++    load_cases(name);
++  endtask
++
++  task automatic first_beat_stages();
 +    int reset_tile;
 +    int hold;
 +    int source;
 +    int gap;
 +    realtime deadline;
-+    watchdog(300);
-+    power_up();
++    pulse_after_edge(1, 0);
++    restart_cases("first_beat");
 +    reset_tile = int'(params[0]);
 +    hold = int'(params[1]);
 +    half_watch = 1;
-+    commit_config(0, 1, "first commit");
++    commit_config(0, 1, "commit for the first-beat stages");
 +    barrier = 1;
 +    fork
 +      cube_driver();
@@ -277,11 +347,3 @@
    // MAIN
    initial begin
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -2223,6 +2438,7 @@
-       "saturation":        test_saturation();
-       "wrap":              test_wrap();
-       "new_losses":        test_new_losses();
-+      "first_beat":        test_first_beat();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-     if (!cand_done && test_name != "resets_ring_steps") fail("not every candidate was presented");
