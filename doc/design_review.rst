@@ -511,3 +511,102 @@ The reviewer also recounted the ring side's gates: a decode of the
 read-and-clear frame from the ring input pins takes about ten gates, so the
 fix is about 25 to 30 gates over four or five clusters. The layout took 21
 gates and 3 flops from 10 clusters.
+
+Review of release 1.6
+---------------------
+
+The plan for release 1.6 (the first-beat hold, the SRAM corner derates and
+the moved lane clock) was reviewed against the requirements and the whole
+plan after its first layouts. Two serious, two moderate and five minor
+faults held. Each is fixed in the plan or its documents, and none eases a
+requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The mean ``core_clk`` arrival of release 1.6 was compared with
+       release 1.4's by the flow's report, while the integration notes give
+       release 1.4's arrivals by the insertion check, which reads lower,
+       and the chip's tree is balanced to release 1.3's. Against the
+       integration notes' figures the flow's numbers read 16.1 ps late at
+       SS, and no port-register arrival was given.
+     - serious
+     - Release 1.6 is held to release 1.3's arrivals, at every register and
+       at the port registers, by the project's insertion check, and the
+       integration notes give its arrivals.
+     - ``make eco3-insertion`` in release 1.6's own checks, which fails on
+       release 1.1's earlier tree (``make eco3-insertion-bad``)
+   * - V2
+     - The source rule "after its first beat has been accepted" stops the
+       link on releases 1.5 and earlier, which take a first beat while no
+       half is free.
+     - serious
+     - That branch of the rule holds from release 1.6 only, and the
+       specification says so.
+     - the ``tiles`` run with its first-beat stages, which fails on
+       release 1.5's RTL
+   * - V3
+     - Timed with the new derates, release 1.5's layout misses the gather at
+       SS by up to 50.9 ps, while the integration notes gave only its
+       sign-off figures.
+     - moderate
+     - The integration notes' known limits give the miss and say that
+       releases 1.0 to 1.3 were not timed with the new derates.
+     - the physical design note's table of release 1.5 under the new
+       derates (``make eco3-gather-report`` method)
+   * - V4
+     - Paths across the moved lane clock other than the gather (lanes into
+       the channel buffer, the lane gate's enable, hold at SS, scan shift
+       into the lanes) had no figure, and the flow repairs hold at FF only.
+     - moderate
+     - No change of design. Sign-off's slack check times every path of
+       both modes at SS and FF, hold included, on the final layout.
+     - sign-off's slack check of release 1.6
+   * - V5
+     - With the hold, a first beat always finds a half when it reaches the
+       ingest, so the cube skid is never written: about 520 flops that serve
+       no function.
+     - minor
+     - The skid is removed in the ECO 3 patch. An assertion holds that the
+       beat in the pin register is consumed in the next cycle.
+     - the bench with that assertion, and eleven hand-made mutants of the
+       hold (``make eco3-bench-bad``)
+   * - V6
+     - How long ``cube_tready`` stays low after a tile that ended early, and
+       when it rises after a half is freed, was not stated, so a bench could
+       not tell a stuck ready from a slow one.
+     - minor
+     - The specification gives both: up to three cycles, and two cycles
+       after the half is freed.
+     - the ``tiles`` run, which also fails on a beat that waits 1,000
+       cycles with room
+   * - V7
+     - The derates cover the SRAM's cell delays only. Its own setup and hold
+       checks keep the typical values, and 1.54 is a library median, not a
+       bound (flop clock to output alone scales by 1.48).
+     - minor
+     - The physical design note says what the derates cover and that the
+       figure is an estimate.
+     - ``make sram-derate``
+   * - V8
+     - The 30-tile window fails when tiles are dropped for framing errors
+       while a candidate waits, since each drop moves ``newest``.
+     - minor
+     - The rule subtracts one for each tile dropped before the candidate is
+       taken.
+     - none; the rule is the source's
+   * - V9
+     - The specification's list of releases stopped at 1.5, its rule that a
+       later release is an ECO on a routed database did not hold for
+       release 1.6, and the interface note named only releases 1.4 and 1.5
+       for the revision register.
+     - minor
+     - Corrected.
+     - none

@@ -53,6 +53,13 @@ release  what changed for the integrator
          shows losses since the last read of ``FLAGS`` with data bit 3 set,
          and either reset sets it. Cells, pins, clock tree and the ``ID``
          register are release 1.4's (Metal-only fix).
+1.6      Release 1.5's function with the cube stream held before a tile's
+         first beat while no half is free, so ``cube_tready`` also falls
+         after a beat with ``cube_tlast`` when no half is left for the next
+         tile. Laid out afresh in release 1.4's die with its pins, spare
+         clusters and mean clock arrivals, and timed with the SRAM's corner
+         derates (Release 1.6). Its views carry its name
+         (``make eco3-handoff``).
 =======  =========================================================================
 
 Release 1.2
@@ -950,19 +957,57 @@ Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``ID`` register reads 0xDD01 in every release. The chip's revision
-register, outside this block, tells release 1.5 from release 1.4. Release
+register, outside this block, tells releases 1.4, 1.5 and 1.6 apart. Release
 1.4 and earlier ignore the data field of a read frame and read ``FLAGS``
 bit 3 as 0 always, while release 1.5 reads it as 1 after a reset until the
 first read-and-clear. The monitor can therefore send the same frame to
 every release.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function with the cube stream held before a
+tile's first beat while no half is free (*Mayhaw-DDM specification*, Cube
+framing). A source may then send a tile's candidates as soon as its first
+beat has been accepted. ``cube_tready`` also falls after a beat with
+``cube_tlast`` when no half is left for the next tile, and rises two cycles
+after a half is freed. The patched sources are synthesized and laid out
+afresh, so every mask is new, and the layout is timed with the SRAM's corner
+derates (*Mayhaw-DDM physical design*, Release 1.6). It keeps release 1.4's:
+
+* die, pins to the shape, pin order and pin table, and bump array;
+* ports, port budgets, loads, scan chains and registers;
+* clusters of spare cells, laid out again with its cells.
+
+Its ``core_clk`` tree is its own. The chip's tree is balanced to release
+1.3's arrivals, and release 1.6's mean arrival stays within 10 ps of them
+(``make eco3-insertion``, on the routed layouts with the flow's
+extraction):
+
+=====================  ========  ====================  ====================
+registers              release   SS late (ps)          FF early (ps)
+=====================  ========  ====================  ====================
+all ``core_clk``       1.3       305.2                 172.1
+                       1.6       312.7 (+7.4)          177.0 (+4.9)
+port registers         1.3       319.4                 184.2
+                       1.6       326.1 (+6.7)          187.0 (+2.8)
+=====================  ========  ====================  ====================
+
+The port registers of release 1.6 lie within 14.8 ps of each other at SS
+and 13.4 ps at FF. The lane registers are clocked about 90 ps after the
+rest at SS, behind their own clock gate, which no port sees.
+
 Known limits and estimates
 --------------------------
 
-* The SRAM's Liberty has a typical corner only. The block's sign-off derates
-  the SRAM's cell delays by 10% at each corner (0.90 early, 1.10 late),
-  beside the 5% OCV on the rest, and any figure that rests on the SRAM
-  timing is an estimate. The gather path, from the SRAM clock through
+* The SRAM's Liberty has a typical corner only, and any figure that rests on
+  the SRAM timing is an estimate. Releases up to 1.5 derate the SRAM's cell
+  delays by 10% at each corner (0.90 early, 1.10 late), beside the 5% OCV on
+  the rest. Release 1.6 derates them by the kit's spread between corners
+  with the OCV on top, 1.54 late and 0.68 early (*Mayhaw-DDM physical
+  design*, Release 1.6). Timed with those derates, release 1.5's layout,
+  whose cells and clock tree are release 1.4's, misses the gather at SS by up
+  to 50.9 ps (bank 2). Releases 1.0 to 1.3 were not timed with them. The gather path, from the SRAM clock through
   the band rotation into the lane registers in one cycle, depends on it and
   on the SRAM clock pins arriving ahead of the lane registers.
 * The power and the drop are estimates for the same reason, and they rest on

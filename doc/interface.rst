@@ -172,7 +172,7 @@ only that. A core reset clears all four counters and ``pattern_refused``.
 Status registers 0x30 to 0x34 show the core's last status transfer, at most
 200 ns old. ``FLAGS`` bit 2 is live, and bit 3 is kept on the ring side. Release 1.4 and earlier read ``FLAGS`` bit 3 as 0 and reset ``FLAGS``
 to 0x0000. ``ID`` reads 0xDD01 in every release, and the chip's revision
-register, outside this block, tells release 1.5 from release 1.4.
+register, outside this block, tells releases 1.4, 1.5 and 1.6 apart.
 
 New losses
 ~~~~~~~~~~

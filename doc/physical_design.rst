@@ -1235,6 +1235,121 @@ and every ring register within 24.1 um of a free ``ring_clk`` flop. The
 nearest free NAND3 or NOR3 is now up to 37 um away in the north band and
 the centre column. No tie cell lost all its loads.
 
+Release 1.6
+-----------
+
+Release 1.6 holds the cube stream before a tile's first beat while no half
+is free (patches in ``eco/eco3``, after those of ECO 1 and ECO 2), and its
+ingest has no skid. The
+patched copy is synthesized afresh and laid out by the spare-cell base's
+flow in release 1.3's die, and every mode is timed with the SRAM's corner
+derates. ``make eco3`` builds it in ``build/eco3``, and sign-off judges it
+as ``ddm_demux_eco3`` against release 1.4's final layout, with ``ports``,
+``pins``, ``pin_order`` and ``outline`` kept. The record *Release 1.6:
+first-beat hold and SRAM corner derates* gives the runs.
+
+SRAM corner derates
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM's Liberty has a typical corner only, and releases up to 1.5
+derated it by 10% at every corner. We estimate its SS and FF delays from
+the kit's own RVT cells instead. For each library, ``scripts/sram_derate.py``
+takes the ratio of every ``cell_rise`` and ``cell_fall`` entry at SS, and
+at FF, to the same entry at TT, and the median of those ratios:
+
+========  =====  =====
+library   SS/TT  FF/TT
+========  =====  =====
+AO        1.443  0.729
+INVBUF    1.392  0.746
+OA        1.443  0.729
+SIMPLE    1.448  0.724
+SEQ       1.462  0.718
+========  =====  =====
+
+The late derate is the slowest median with the 5% on-chip variation that
+every other cell gets, 1.462 x 1.05 = 1.54, and the early derate the
+fastest one with it, 0.718 x 0.95 = 0.68 (``flow/constraints/sram_corners.sdc``).
+The flow times both corners in one session, and a derate cannot tell them
+apart there, so both apply at every corner. That times setup at SS and
+hold at FF, and is pessimistic for setup at FF and hold at SS. The derates
+apply to the macro's delays. Its setup and hold checks at its inputs and its
+output slew keep the typical view's values, and 1.54 is a median of the
+kit's cells, not a bound (the kit's flop clock to output alone scales by
+1.48). The macro's
+clock to output at SS becomes 218 x 1.54 = 335.7 ps, 95.9 ps more than the
+10% gave. These figures, and every figure that rests on them, are
+estimates. ``make sram-derate`` derives them again from the kit and fails
+where the constraints are narrower, as it does on the release's func mode
+(``make sram-derate-bad``).
+
+Lane register clock
+~~~~~~~~~~~~~~~~~~~
+
+Timed with these derates, release 1.5's layout misses the gather at SS in
+four banks (flow extraction, in ps):
+
+====  =========  ==========
+bank  SRAM lead  SRAM setup
+====  =========  ==========
+0     107.9      9.7
+1     119.7      38.0
+2     73.4       -50.9
+3     113.5      29.6
+4     87.7       -45.0
+5     93.6       -32.6
+6     105.7      -33.9
+7     106.6      9.5
+====  =========  ==========
+
+Bank 2 found no tree net within reach that arrives early enough, as in
+release 1.4. Feeding the macros from earlier nets as far as 250 um away
+loaded the root and moved every register 26 ps later (``eco3-a1``), so
+release 1.6 moves the lane registers instead. They have a clock gate of
+their own, and ``flow/eco3/cts.tcl`` puts BUFx4 buffers in front of its
+clock input until the lanes arrive ``lane_clock_delay`` (75 ps) later at
+SS on placement estimates. Four buffers gave 92.9 ps in the release's
+layout. The macros keep the
+base's feeds, with the lead raised by the same amount to 175 ps. The lanes
+feed the receive FFT, which had about 200 ps of setup to spare.
+
+The tree then came out 17.4 ps earlier than release 1.4's at SS and
+11.3 ps at FF (``eco3-a2``, by the flow's report). Release 1.6 takes
+release 1.5's place in the chip, whose tree is balanced to release 1.3's
+arrivals, so one BUFx4 goes in front of the root buffer (19.8 ps at SS).
+Against release 1.3 the mean ``core_clk`` arrival of ``eco3-a5`` is then
+7.4 ps later at SS and 4.9 ps at FF, and that of the port registers 6.7 ps
+and 2.8 ps, within the 10 ps that the chip allows (``make eco3-insertion``;
+the integration notes give the figures). The lane registers alone move the
+mean of every register by about 6 ps.
+
+Gather
+~~~~~~
+
+On the routed layout of ``eco3-a5`` (``make eco3-gather-report``, flow
+extraction), every bank meets the gather at SS and the select registers'
+hold at FF. The SRAM figures are estimates.
+
+====  =========  ==========  ============  ===========
+bank  SRAM lead  SRAM setup  select setup  select hold
+                 (SS)        (SS)          (FF)
+====  =========  ==========  ============  ===========
+0     201.0      25.7        60.8          59.2
+1     203.2      33.6        84.4          18.9
+2     193.7      12.9        54.0          27.7
+3     195.2      9.4         58.9          19.8
+4     187.4      59.3        125.2         26.0
+5     183.8      39.0        94.0          31.7
+6     193.6      83.5        128.7         24.7
+7     198.3      43.8        66.8          38.0
+====  =========  ==========  ============  ===========
+
+The select registers now lead the lanes by 92 to 105 ps at SS, since the
+lanes moved, and their hold into the lanes at FF stays at 18.9 ps or more.
+Sign-off's slack check times every other path across the lane clock, the
+lanes into the receive FFT and the channel buffer and the lane gate's enable
+among them, at SS and FF in both modes.
+
 Hierarchy
 ---------
 

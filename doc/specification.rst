@@ -37,8 +37,9 @@ makes it names that reason.
 Release 1.0 (commit fdd8c5f) was handed over, and its RTL and testbench no
 longer change. A later release changes the function only as an ECO. Its RTL,
 model and testbench changes are patches in ``eco/``, which make applies to a
-copy of the sources, and its layout is the routed release 1.0 database edited
-by a script (the physical design note, *Mayhaw-DDM physical design*). Release
+copy of the sources, and its layout is an earlier release's routed database
+edited by a script, or a new layout of the patched copy where the change needs
+cells (the physical design note, *Mayhaw-DDM physical design*). Release
 1.1 (ECO 1) makes the loss counters ``DROPPED`` and ``FRAME_ERRORS`` saturate
 at 0xFFFF, where release 1.0 wrapped them modulo 2^16. Nothing else differs.
 Release 1.2 changes no function. It is the 1.6 GHz grade of release 1.1,
@@ -58,6 +59,12 @@ below). It is a metal-only fix on release 1.4's routed database. Every cell
 stays where release 1.4 placed it, and release 1.4's spare cells carry the
 new logic. Its patches in ``eco/eco2/`` apply after those of ECO 1. Nothing
 else differs, and the ``ID`` register is unchanged.
+Release 1.6 (ECO 3) holds the cube stream before a tile's first beat while no
+half is free (Cube framing, below). Its patches in ``eco/eco3/`` apply after
+those of ECO 2, and it is not a metal-only fix: the patched sources are
+synthesized and laid out afresh in release 1.4's die, with its pins and
+clusters of spare cells, so all its masks are new (the physical design note,
+Release 1.6).
 
 Function
 --------
@@ -193,16 +200,18 @@ for tile ``t`` is handled in order, the first rule that applies:
    framing error): the candidate is dropped and counted in ``DROPPED``.
 
 A candidate must name a tile at most 30 behind the newest tile that has
-started, or that an earlier candidate word names, when it is sent. An older
-one may be taken as a tile not yet started and stop the link.
+started, or that an earlier candidate word names, when it is sent, less one
+for each tile dropped for a framing error before it is taken. An older one may
+be taken as a tile not yet started and stop the link.
 
 A waiting candidate holds every later one, since candidates are taken in
 order. While the applied ``enable`` is 0 no candidate is taken at all, release
 words included; the cube stream is written as usual. If both full halves hold
 the same tile number, the one filled first is used. The source must send a
-tile's candidates after its first beat has been accepted, or after the last
-candidate or release word of every earlier tile, because a candidate that waits
-for a tile which cannot start stops the candidate link.
+tile's candidates after its first beat has been accepted (from release 1.6), or
+after the last candidate or release word of every earlier tile (every release),
+because a candidate that waits for a tile which cannot start stops the
+candidate link.
 
 Cube framing
 ~~~~~~~~~~~~
@@ -215,6 +224,9 @@ While no half is free the cube stream is held. From release 1.6 the hold comes
 before the first beat: ``cube_tready`` is low while the next beat would start a
 tile and no half is left for it, a half counting as taken from the acceptance
 of a first beat, so no beat of a tile is accepted before the tile has a half.
+A half taken by a tile that ends early counts as taken until the tile is
+dropped, so after such a tile ``cube_tready`` may stay low for up to three
+cycles. Once a half is freed, ``cube_tready`` rises two cycles later.
 Releases 1.5 and earlier took up to two beats of such a tile into the pin
 register and skid before the stream was held.
 
@@ -451,6 +463,8 @@ within 10 ps of release 1.3's at SS and FF, since the chip's tree is
 balanced to release 1.3's arrivals. Every placed logic cell of the base
 lies within 25 um of a spare cluster. Release 1.5 keeps release 1.4's cells
 in their places, its pins, its clock tree and its arrivals, and changes
-metal only.
+metal only. Release 1.6 keeps release 1.4's die, pins and spare clusters, and
+its mean ``core_clk`` arrival at every register and at the port registers
+stays within 10 ps of release 1.3's.
 Scan has 20 chains of at most 1,500 flops, chain 0 on ``ring_clk`` and chains
 1 to 19 on ``core_clk``.
