@@ -97,6 +97,16 @@ so-s14             sign-off, slack     8.6     0.0      3.0    n/a       n/a   n
 ci-e1              CI, checks          n/a     n/a      n/a    0         0     n/a     n/a      eco2_1.rst
 ci-e2, disk full    CI, checks          n/a     n/a      n/a    0         0     n/a     n/a      eco2_1.rst
 ci-e3              CI, checks          n/a     n/a      n/a    0         0     n/a     n/a      eco2_1.rst
+eco3-a1            routing             6.1     0.0      8.9    n/a       0     65,138  n/a      eco3_1.rst
+eco3-a2            routing             6.3     0.0      8.7    n/a       0     64,903  n/a      eco3_1.rst
+eco3-a3            GDS                 6.0     0.0      8.0    n/a       0     65,016  n/a      eco3_1.rst
+so-p1              sign-off, logic     n/a     n/a      n/a    n/a       n/a   n/a     n/a      eco3_1.rst
+eco3-a4            GDS                 6.4     0.0      9.0    n/a       0     64,782  n/a      eco3_1.rst
+so-p2              sign-off, timing    4.1     0.0      8.3    n/a       n/a   n/a     n/a      eco3_1.rst
+eco3-a5            GDS                 5.9     0.0      9.2    n/a       0     64,397  n/a      eco3_1.rst
+so-f1              sign-off, design    n/a     n/a      n/a    n/a       n/a   n/a     n/a      eco3_1.rst
+ci-f1              CI, checks          n/a     n/a      n/a    0         0     n/a     n/a      eco3_1.rst
+so-f2              sign-off, pass      7.5     0.0      8.9    n/a       0     64,144  94,276   eco3_1.rst
 =================  ==================  ======  =======  =====  ========  ====  ======  =======  ===================
 
 ``place-1`` ran on the RTL before the last changes to the FFT, output and

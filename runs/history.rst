@@ -276,3 +276,30 @@ Open at release 1.5
 * Sign-off's ``[frozen]`` ``layers`` list holds the layers that it names,
   the opposite of the plan's reading, so release 1.5's list names V7, M8,
   V8 and M9 and the changed layers are stated from the route comparison.
+
+Closed at release 1.6
+---------------------
+
+* The cube stream no longer takes a tile's first beats while no half is
+  free, so a source that sends a tile's candidates once its first beat is
+  accepted cannot stop the candidate link, and a tile that reuses a
+  released number keeps its candidates (``tiles`` run, and eleven
+  hand-made mutants of the hold in ``make eco3-bench-bad``).
+* The SRAM is derated by the kit's spread between corners, and release 1.6
+  meets setup at SS and hold at FF with it (record *Release 1.6: first-beat
+  hold and SRAM corner derates*).
+
+Open at release 1.6
+-------------------
+
+* The gather's margins rest on the SRAM estimate, and the smallest is
+  9.4 ps from bank 3 at SS by the flow's extraction. The derates apply at
+  every corner, which is pessimistic for setup at FF and hold at SS, and
+  the macro's own setup and hold checks keep the typical view's values.
+* Timed with release 1.6's derates, release 1.5's layout misses the gather
+  at SS by up to 50.9 ps. Releases 1.0 to 1.3 were not timed with them.
+* Three one-line changes of the hold are not caught by the bench, since
+  they only move the cycles of the hold after a tile that ended early,
+  which the specification allows (``eco/eco3_bench.mk``).
+* Release 1.5's open items stand for release 1.5, whose scripts are no
+  longer built by default.

@@ -76,6 +76,22 @@ ddm_demux_eco2,setup_slack_ns,0.006723
 ddm_demux_eco2,synth_cells,95286
 ddm_demux_eco2,timed_endpoints,109582
 ddm_demux_eco2,wire_length_um,1.368e+06
+ddm_demux_eco3,bench_candidate_interval,288
+ddm_demux_eco3,bench_idle_latency,342
+ddm_demux_eco3,cell_area_um2,19456
+ddm_demux_eco3,core_area_um2,87340
+ddm_demux_eco3,die_area_um2,89616.8
+ddm_demux_eco3,die_aspect,2
+ddm_demux_eco3,excepted_endpoints,1242
+ddm_demux_eco3,exceptions,34
+ddm_demux_eco3,hold_slack_ns,0.008856
+ddm_demux_eco3,max_delays_ns,10.6667
+ddm_demux_eco3,period_ns,0.6667
+ddm_demux_eco3,power_mw,193.391
+ddm_demux_eco3,setup_slack_ns,0.007547
+ddm_demux_eco3,synth_cells,94276
+ddm_demux_eco3,timed_endpoints,107484
+ddm_demux_eco3,wire_length_um,1.35845e+06
 ddm_demux_spares,bench_candidate_interval,288
 ddm_demux_spares,bench_idle_latency,342
 ddm_demux_spares,cell_area_um2,19502.6
